@@ -81,8 +81,8 @@ TopMetal1, under the chip's TopMetal2 straps. The tap positions are given
 below and are the only sources used for the drop analysis.
 
 The taps are placed with the grid and move with the outline. For the
-outline of run P7 (die 3,530.40 x 2,211.30 um) they are, in um from the
-die's lower left corner:
+outline of run P7 (die 3,530.40 x 2,211.30 um) and the grid of run R1 they
+are, in um from the die's lower left corner:
 
 .. list-table::
    :header-rows: 1
@@ -91,19 +91,19 @@ die's lower left corner:
      - VDD (x, y)
      - VSS (x, y)
    * - 1
-     - 918.02, 556.60
+     - 908.02, 556.60
      - 928.02, 556.60
    * - 2
-     - 2,631.62, 556.60
+     - 2,621.62, 556.60
      - 2,641.62, 556.60
    * - 3
-     - 1,724.42, 1,105.65
-     - 1,734.42, 1,105.65
+     - 1,815.22, 1,105.65
+     - 1,835.22, 1,105.65
    * - 4
-     - 918.02, 1,654.69
+     - 908.02, 1,654.69
      - 928.02, 1,654.69
    * - 5
-     - 2,631.62, 1,654.69
+     - 2,621.62, 1,654.69
      - 2,641.62, 1,654.69
 
 ``make power`` writes the current positions to

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_stage 3_place
+read_stage 3_4_spares
 source flow/report.tcl
 set block [ord::get_db_block]
 set clock_root [[$block findBTerm core_clk] getNet]

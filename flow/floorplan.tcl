@@ -47,8 +47,8 @@ set line_height 191.34                  ;# 512x64
 set buffer_height 118.78                ;# 256x64
 set column_gap 60.0
 set back_gap 60.0
-set line_street [expr {40 * $row_height}]
-set buffer_street [expr {35 * $row_height}]
+set line_street [expr {75 * $row_height}]
+set buffer_street [expr {52 * $row_height}]
 set spine_min 300.0
 set band_min 150.0
 

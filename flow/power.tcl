@@ -18,15 +18,28 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Metal5 straps lie exactly over rails of their own net (VDD over odd rails,
-# VSS five rows above), so that they join the rails along their whole length.
+# Metal5 straps lie over rails of their own net (VDD over every other odd
+# rail, VSS one row above). The rails reach TopMetal1 through short via stacks where they
+# cross its straps. The Metal1-to-Metal5 connection is cut to two columns
+# for each rail, because a via array along the whole overlap put a bar on
+# Metal2 to Metal4 every 18.9 um and left global routing with 294,137
+# overflow. It is kept because the grid generator's channel repair needs
+# the rails joined to the strap layer above them.
 # TopMetal1 is the top of the block and carries the taps.
+#
+# Only Metal5 spreads current sideways from the five taps, so its straps
+# come every four rows for each net, and the TopMetal1 straps are 15 um wide.
+# flow/grid_model.py gives 1.40% worst drop at 0.41 W for this mesh, against
+# 2.97% with one Metal5 strap in ten rows and 5 um TopMetal1 straps. Wider
+# Metal5 straps (4 um and 5 um) stopped the grid generator's channel repair
+# (PDN-0179). The rail stacks up to TopMetal1 are cut to six columns so that
+# they block few Metal2 and Metal4 tracks under the wide straps.
 set row_height 3.78
 set metal5_width 2.2
-set metal5_pitch [expr {10 * $row_height}]
-set metal5_spacing [expr {5 * $row_height - $metal5_width}]
+set metal5_pitch [expr {4 * $row_height}]
+set metal5_spacing [expr {$row_height - $metal5_width}]
 set metal5_offset [expr {$row_height - $metal5_width / 2}]
-set top_width 5.0
+set top_width 15.0
 set top_pitch 100.8
 set top_spacing 5.0
 
@@ -53,17 +66,18 @@ add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -spacing $metal5_sp
   -pitch $metal5_pitch -offset $metal5_offset -nets {VDD VSS}
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing $top_spacing \
   -pitch $top_pitch -offset $top_offset -nets {VDD VSS}
-add_pdn_connect -grid core -layers {Metal1 Metal5}
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 2
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 6
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
-# The macros' supply pins run upright on Metal4. Metal5 straps at the core's
-# pitch cross them and join the TopMetal1 straps above.
+# The macros' supply pins run upright on Metal4. Metal5 straps every ten rows
+# cross them and join the TopMetal1 straps above. Over a macro, Metal5 is the
+# only routing layer left, so its straps are sparser there than in the core.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} \
   -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width $metal5_width -spacing $metal5_spacing \
-  -pitch $metal5_pitch -offset 5.0 -nets {VDD VSS}
+add_pdn_stripe -grid sram -layer Metal5 -width $metal5_width -spacing [expr {5 * $row_height - $metal5_width}] \
+  -pitch [expr {10 * $row_height}] -offset 5.0 -nets {VDD VSS}
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

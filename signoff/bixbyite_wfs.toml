@@ -11,6 +11,11 @@ synth = "$flow/1_synth.v"
 odb = "$flow/$stage.odb"
 gds = "$flow/6_final.gds"
 
+# DRC
+# The kit's extra rules run only at a release for a block of this size.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -106,9 +111,9 @@ from = ["core_rst_n", "reg_rst_n"]
 reason = "in test mode the reset synchronizers are bypassed and the pins drive the resets directly, so the tester controls them"
 
 # POWER
-# The five taps per rail of the integration notes, for the outline of run P7.
+# The five taps per rail of the integration notes, for the outline of run P7 and the grid of run R1.
 
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal1", 918.02, 556.60], ["TopMetal1", 2631.62, 556.60], ["TopMetal1", 1724.42, 1105.65], ["TopMetal1", 918.02, 1654.69], ["TopMetal1", 2631.62, 1654.69]]
-sources.VSS = [["TopMetal1", 928.02, 556.60], ["TopMetal1", 2641.62, 556.60], ["TopMetal1", 1734.42, 1105.65], ["TopMetal1", 928.02, 1654.69], ["TopMetal1", 2641.62, 1654.69]]
+sources.VDD = [["TopMetal1", 908.02, 556.60], ["TopMetal1", 2621.62, 556.60], ["TopMetal1", 1815.22, 1105.65], ["TopMetal1", 908.02, 1654.69], ["TopMetal1", 2621.62, 1654.69]]
+sources.VSS = [["TopMetal1", 928.02, 556.60], ["TopMetal1", 2641.62, 556.60], ["TopMetal1", 1835.22, 1105.65], ["TopMetal1", 928.02, 1654.69], ["TopMetal1", 2641.62, 1654.69]]

@@ -234,12 +234,12 @@ Macros are found by query (a block master under the wrapper instance of that
 name) and placed as follows, all flush with the core edges:
 
 * West tier, two columns: ``u_dec_line0``/``u_dec_line1`` (R0) at the north
-  edge, the decoder street of 40 rows (151 um), ``u_dec_line2``/``u_dec_line3``
+  edge, the decoder street of 75 rows (284 um), ``u_dec_line2``/``u_dec_line3``
   (MX), a 60 um channel, ``u_enc_line0``/``u_enc_line1`` (R0), the encoder
-  street of 40 rows, ``u_enc_line2``/``u_enc_line3`` (MX). The south band
+  street of 75 rows, ``u_enc_line2``/``u_enc_line3`` (MX). The south band
   below them holds the stream interfaces.
 * East column, north to south: the coefficient, precinct, fetch and payload
-  pairs, each an R0 macro over a street of 35 rows (132 um) over an MX
+  pairs, each an R0 macro over a street of 52 rows (197 um) over an MX
   macro, with 60 um channels between pairs. The spine between the tiers is
   left to the rate loop, packer and unpacker.
 
@@ -275,15 +275,26 @@ Power grid
 ----------
 
 * Metal1 rails along every row.
-* Metal5 horizontal straps, 2.2 um wide, a VDD and VSS pair every 37.8 um,
-  each laid exactly over a rail of its own net, so that they join the rails
-  along their whole length. Over the macros the SRAM grid lays Metal5 straps
-  at the same pitch across the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and
-  ``VSS!`` pins.
-* TopMetal1 vertical straps, 5 um wide, in VDD and VSS pairs every 100.8 um,
+* Metal5 horizontal straps, 2.2 um wide, a VDD and VSS pair every 15.12 um
+  (four rows), each laid over a rail of its own net and joined to it by one
+  two-cut via stack. Over the macros the SRAM grid lays Metal5 straps every
+  37.8 um across the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+  pins, because Metal5 is the only routing layer there.
+* TopMetal1 vertical straps, 15 um wide, in VDD and VSS pairs every 100.8 um,
   one pair centred on the channel between the west macro columns, whose rails
-  have no other way up. TopMetal1 is also the block's pin layer for supply,
+  have no other way up. Each rail reaches a TopMetal1 strap of its net through
+  a via stack of six columns where they cross. TopMetal1 is also the block's pin layer for supply,
   and nothing is drawn above it.
+
+Only Metal5 carries current sideways from the five taps, so its strap density
+sets most of the drop. ``flow/grid_model.py`` solves the mesh of Metal5 and
+TopMetal1 straps (with the rails between them) as a resistor network with the
+load spread evenly. At 0.41 W, which is a vectorless estimate at 15% input
+activity on run P7's placement, it gives 1.23% worst drop at the taps of run
+R1, against the specification's 1.6%. The grid before run R1 (one Metal5
+strap a net every 37.8 um, 5 um TopMetal1 straps) gave 2.97% in the same
+model. Wider Metal5 straps (4 um and 5 um) stopped the grid generator's
+channel repair with PDN-0179.
 
 Supply enters at five taps a rail on TopMetal1, under the chip's TopMetal2
 straps: at the centre and the quarter points of the core, on the nearest

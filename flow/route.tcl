@@ -1,0 +1,46 @@
+source flow/setup.tcl
+read_stage 5_1_groute
+source flow/report.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+
+# DECAP
+# Decap goes into free row sites before detailed routing, so that the router
+# sees it and Metal1 stays clean around it.
+source flow/decap.tcl
+check_placement
+
+# DETAILED ROUTE
+# The router stops after 20 iterations, so that a congested run still ends
+# with a database whose violations can be read.
+set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  -save_guide_updates -verbose 1 -droute_end_iter 20]
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt {*}$route_args
+
+# ANTENNAS
+# Each repair round adds diodes and routes their nets again. Two rounds are
+# allowed, and whatever is left stays in the antenna report.
+unset_dont_use sg13g2_antennanp
+for {set round 1} {$round <= 2} {incr round} {
+  set violations [check_antennas -report_file $build/reports/5_2_route_antennas_$round.txt]
+  puts "antenna round $round: $violations nets"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $build/reports/5_2_route_drc_$round.rpt {*}$route_args
+}
+check_antennas -report_file $build/reports/5_2_route_antennas.txt
+global_connect
+
+if {![design_is_routed]} {
+  error "unrouted nets left after detailed routing"
+}
+write_stage 5_2_route
+
+# TIMING ON EXTRACTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+report_stage 5_2_route
