@@ -25,6 +25,8 @@ bench:
 
 include flow/flow.mk
 include flow/spares.mk
+include flow/final.mk
+include flow/views.mk
 include checks/checks.mk
 
 # CHECK: what CI runs on every landing
@@ -48,7 +50,8 @@ own-checks: gds
 	$(MAKE) check-floorplan-final check-spares check-spares-bad check-decap check-decap-bad \
 	  SPARES_DB=$(FINAL_DB) DECAP_DB=$(FINAL_DB)
 	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad NETLIST_DB=$(FINAL_DB) NETLIST=$(FINAL_NETLIST)
-	$(MAKE) density-check density-check-bad
+	$(MAKE) density-check density-check-bad stream-check-bad
+	$(MAKE) check-views check-views-bad
 
 check-floorplan-final: gds
 	CHECK_DB=$(FINAL_DB) CHECK_CHAINS=1 $(CHECK)

@@ -323,6 +323,31 @@ levels 3 and 2 back into the ping-pong (about 6,000 cells) reached only 400
 to 460 cycles a precinct. The count remains open against the requirements'
 31,000 cells and above the plan's ceiling of 62,000.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit f23fdbd, and ``rtl/`` has not changed since.
+From here on an RTL change needs a reason from a report, a review or a
+failing test, and its commit names that reason.
+
+The outline recorded at freeze comes from the floorplan of run P7, which
+runs R1a and R1 keep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 3,530.40 x 2,211.30 um
+   * - core
+     - 3,510.24 x 2,196.18 um (7.709 mm2)
+   * - standard-cell and macro area over the core, as planned
+     - 51.9% (1.506 mm2 of cells, 0.284 mm2 of scan growth, 15% repair
+       allowance, 1.946 mm2 of macros)
+   * - aspect ratio
+     - 1.60
+
 Configuration and status crossing
 ---------------------------------
 

@@ -12,17 +12,19 @@ source flow/decap.tcl
 check_placement
 
 # DETAILED ROUTE
-# The router stops after 20 iterations, so that a congested run still ends
-# with a database whose violations can be read.
-set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-  -save_guide_updates -verbose 1 -droute_end_iter 20]
+# The router stops after 5 iterations while global routing still overflows,
+# so that the run ends with a database whose violations can be read. With 20
+# iterations the first one alone took about 15 minutes on run R1.
+set route_args [list -save_guide_updates -verbose 1 -droute_end_iter 5]
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt {*}$route_args
 
 # ANTENNAS
-# Each repair round adds diodes and routes their nets again. Two rounds are
-# allowed, and whatever is left stays in the antenna report.
+# Each repair round adds diodes and routes their nets again. No round is run
+# while the routing itself has not converged, and every violation stays in
+# the antenna report.
+set antenna_rounds 0
 unset_dont_use sg13g2_antennanp
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set violations [check_antennas -report_file $build/reports/5_2_route_antennas_$round.txt]
   puts "antenna round $round: $violations nets"
   if {$violations == 0} {

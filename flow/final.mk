@@ -1,0 +1,85 @@
+# FINAL STAGE AND GDS
+.PHONY: final gds density-check density-check-bad stream-check-bad
+
+GDS_TOP := bixbyite_wfs
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+              $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+STREAM_TECH := $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map
+
+final: route
+	$(STAGE) $(FLOW_BUILD)/6_final.sha256 $(FLOW_BUILD)/6_final.v \
+	  $(FLOW_BUILD)/5_2_route.sha256 flow/setup.tcl flow/final.tcl $(SDC_FILES) -- \
+	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" ROUTED_STAGE=5_2_route \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
+
+# stream(DEF, LEF files, GDS files, output)
+stream = klayout -zz -r flow/stream.py -rd def_file=$(1) -rd top=$(GDS_TOP) -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+  -rd lefs="$(2)" -rd gds_files="$(3)" -rd out=$(4)
+
+gds: final
+	$(STAGE) $(FLOW_BUILD)/6_stream.sha256 $(FLOW_BUILD)/6_final_streamed.gds \
+	  $(FLOW_BUILD)/6_final.sha256 flow/stream.py $(STREAM_TECH) $(STREAM_LEFS) $(STREAM_GDS) -- \
+	  $(call stream,$(FLOW_BUILD)/6_final.def,$(STREAM_LEFS),$(STREAM_GDS),$(FLOW_BUILD)/6_final_streamed.gds)
+	$(STAGE) $(FLOW_BUILD)/6_fill.sha256 $(FLOW_BUILD)/6_final.gds \
+	  $(FLOW_BUILD)/6_stream.sha256 flow/fill.py -- \
+	  klayout -zz -r flow/fill.py -rd gds=$(FLOW_BUILD)/6_final_streamed.gds -rd top=$(GDS_TOP) \
+	  -rd out=$(FLOW_BUILD)/6_final.gds
+
+# STREAM CHECK
+# Passes only when the stream fails, once without the technology LEF (its
+# vias are lost) and once without the SRAM layouts (cells left empty).
+stream-check-bad: final
+	rm -f $(FLOW_BUILD)/bad_stream.gds
+	! $(call stream,$(FLOW_BUILD)/6_final.def,$(filter-out %_tech.lef,$(STREAM_LEFS)),$(STREAM_GDS),$(FLOW_BUILD)/bad_stream.gds) \
+	  > $(FLOW_BUILD)/reports/bad_stream_vias.txt 2>&1
+	grep -q "^stream: ERROR via .* in the DEF, 0 in the GDS" $(FLOW_BUILD)/reports/bad_stream_vias.txt
+	! $(call stream,$(FLOW_BUILD)/6_final.def,$(STREAM_LEFS),$(filter %stdcell.gds,$(STREAM_GDS)),$(FLOW_BUILD)/bad_stream.gds) \
+	  > $(FLOW_BUILD)/reports/bad_stream_cells.txt 2>&1
+	grep -q "^stream: ERROR cell RM_IHPSG13_1P_512x64_c2_bm_bist has no layout" $(FLOW_BUILD)/reports/bad_stream_cells.txt
+	test ! -e $(FLOW_BUILD)/bad_stream.gds
+
+# DENSITY CHECK
+# The kit's density deck, run in place, fails on every marker but TM2.c, the
+# global TopMetal2 minimum. The block draws nothing above TopMetal1 and the
+# chip's TopMetal2 straps run over it, so only the chip can meet that minimum.
+# The marker is printed on every run and not counted.
+KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+DENSITY_CHIP_LEVEL := TM2.c
+
+export DENSITY_MARKERS
+define DENSITY_MARKERS
+import collections, sys, xml.etree.ElementTree as tree
+report, log, chip_level = sys.argv[1], sys.argv[2], sys.argv[3].split()
+text = open(log).read()
+if "Density Report" not in text:
+    sys.exit(f"no density report in {log}")
+for line in text.splitlines():
+    if "Density %" in line:
+        print(line.split(" : ", 1)[1])
+items = tree.parse(report).getroot().find("items")
+markers = collections.Counter(item.findtext("category").strip("'") for item in (items if items is not None else []))
+for rule, count in sorted(markers.items()):
+    print(f"{rule} {count}" + ("  (chip level, not counted)" if rule in chip_level else ""))
+failed = sorted(set(markers) - set(chip_level))
+print("DENSITY CHECK FAILED" if failed else "DENSITY CHECK PASSED")
+sys.exit(1 if failed else 0)
+endef
+
+# density_rules(GDS, report name)
+density_rules = rm -f $(FLOW_BUILD)/reports/$(2).lyrdb && \
+  klayout -b -r $(KIT_RULES)/density.drc -rd input=$(1) -rd topcell=$(GDS_TOP) -rd threads=4 \
+    -rd report=$(FLOW_BUILD)/reports/$(2).lyrdb -rd log=$(FLOW_BUILD)/logs/$(2).log > /dev/null && \
+  python3 -c "$$DENSITY_MARKERS" $(FLOW_BUILD)/reports/$(2).lyrdb $(FLOW_BUILD)/logs/$(2).log "$(DENSITY_CHIP_LEVEL)"
+
+density-check: gds
+	$(call density_rules,$(FLOW_BUILD)/6_final.gds,6_density)
+
+# Passes only when the check fails on the streamed GDS before fill.
+density-check-bad: gds
+	! { $(call density_rules,$(FLOW_BUILD)/6_final_streamed.gds,bad_density); } > $(FLOW_BUILD)/reports/bad_density.txt
+	grep -q "^AFil.g 1" $(FLOW_BUILD)/reports/bad_density.txt
+	grep -q "^TM1.c 1" $(FLOW_BUILD)/reports/bad_density.txt
+	grep -q "^DENSITY CHECK FAILED" $(FLOW_BUILD)/reports/bad_density.txt
