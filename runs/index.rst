@@ -4,8 +4,8 @@ Runs
 Every run of the flow that decided something, in order. Slack figures are
 func mode at the slow corner (1.08 V, 125 C) with 5% derates and 0.26 ns of
 setup uncertainty, on placement parasitics with ideal clocks. Hold before the
-clock tree is not repaired and is shown only for the record. No run has
-reached global routing yet, so overflow and DRC counts do not exist.
+clock tree is not repaired and is shown only for the record. Overflow is the
+global router's total after its congestion iterations.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +92,27 @@ reached global routing yet, so overflow and DRC counts do not exist.
      - 81,433 / 98,438
      - 3,530 x 2,211
 
+   * - R1a
+     - f23fdbd (synthesis of 2441aea)
+     - global route, new power grid
+     - -0.139 placed, -0.127 after the tree
+     - -2.36 after the tree
+     - +0.030 after the tree
+     - 135,837
+     - not run
+     - 81,433 / not read
+     - 3,530 x 2,211
+   * - R1
+     - f23fdbd (synthesis of 2441aea)
+     - global route, new grid and wider streets; detailed route started
+     - +0.060 placed, -0.002 after the tree, -3.347 on global routes
+     - -0.002 after the tree
+     - +0.030 after the tree
+     - 74,644
+     - not read
+     - 81,433 / not read
+     - 3,530 x 2,211
+
 P6 differs from P5 only in ``flow/ties.tcl``: a port tied to a constant had
 been moved off the net named after it, so the written netlist drove that
 name twice (sign-off's structure check: ``2 nets with drivers that can
@@ -107,5 +128,9 @@ endpoints against 64, all of them ``wr_wdata`` outputs.
 The clock tree and global route stages were first run on a copy of P5's
 placement (``cts7_groute.rst``).
 
+R1a and R1 rebuild P7's netlist with the reworked power grid, and R1 with
+wider macro streets (``r1_grid_streets.rst``).
+
 Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
-``p5_setup_repair.rst``, ``p6_signoff_checks.rst``, ``cts7_groute.rst``.
+``p5_setup_repair.rst``, ``p6_signoff_checks.rst``, ``cts7_groute.rst``,
+``r1_grid_streets.rst``.
