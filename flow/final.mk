@@ -83,3 +83,14 @@ density-check-bad: gds
 	grep -q "^AFil.g 1" $(FLOW_BUILD)/reports/bad_density.txt
 	grep -q "^TM1.c 1" $(FLOW_BUILD)/reports/bad_density.txt
 	grep -q "^DENSITY CHECK FAILED" $(FLOW_BUILD)/reports/bad_density.txt
+
+# NET NAME ECO
+# Sign-off reads this database with -D stage=6_1_names; its GDS is the final
+# stage's, since only net names change.
+.PHONY: eco-names
+
+eco-names: final
+	$(STAGE) $(FLOW_BUILD)/6_1_names.sha256 $(FLOW_BUILD)/6_1_names.odb \
+	  $(FLOW_BUILD)/6_final.sha256 flow/setup.tcl flow/eco_names.tcl -- \
+	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/6_1_names.log flow/eco_names.tcl

@@ -151,7 +151,7 @@ foreach site $sites {
   for {set first 0} {$first < [llength $inputs]} {incr first $tie_fanout} {
     set name ${prefix}_tie[expr {$first / $tie_fanout}]
     set tie [odb::dbInst_create $block $tie_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$tie findITerm L_LO] connect $net
     foreach iterm [lrange $inputs $first [expr {$first + $tie_fanout - 1}]] {
       $iterm connect $net

@@ -5,11 +5,12 @@ patience = 4
 [vars]
 flow = "build/bixbyite_wfs"
 stage = "6_final"
+layout = "6_final"
 
 [files]
 synth = "$flow/1_synth.v"
 odb = "$flow/$stage.odb"
-gds = "$flow/6_final.gds"
+gds = "$flow/$layout.gds"
 
 # DRC
 # The kit's extra rules run only at a release for a block of this size.

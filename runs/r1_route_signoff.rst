@@ -1,0 +1,89 @@
+Run R1: detailed route, GDS and the first whole sign-off
+========================================================
+
+R1 (RTL of f23fdbd, flow of fe100ef) was routed from its global route with
+74,644 overflow, so that every class of miss could be seen once. The router
+was held to five iterations and no antenna round was run::
+
+    [INFO DRT-0199]   Number of violations = 238345.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 119699.
+    [INFO DRT-0199]   Number of violations = 115054.
+    [INFO DRT-0199]   Number of violations = 101393.
+    [INFO DRT-0199]   Number of violations = 100140.
+    [INFO DRT-0199]   Number of violations = 99759.    (iteration 5)
+
+The stage took 98 minutes on 8 threads, decap insertion included (10,772
+cells, 5.50% of the standard-cell area). The final stage added fill cells,
+the stream took under a minute, and ``flow/fill.py`` took 49 minutes, of
+which Metal2 took 22 and Metal3 37 on the routed layout.
+
+The written netlist had a spare tie cell and its net under one name, which
+Yosys refuses (``Cannot add cell `\spare_000_tie0' because a signal with the
+same name was already created``). ``flow/eco_names.tcl`` renamed the 690
+such nets on the final database (stage ``6_1_names``, geometry unchanged),
+and ``flow/spares.tcl`` now names the nets apart for later runs. Sign-off
+read that database::
+
+    signoff run signoff/bixbyite_wfs.toml --only gatesim,size,equiv,rtl,structure,crossings,frozen,
+        placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,
+        sdc,constrained,exceptions,rebuilt,levels,goals,faults,record -j 8 -D stage=6_1_names
+    signoff run signoff/bixbyite_wfs.toml --only drc,lvs -j 2 -D stage=6_1_names -D layout=6_final_streamed
+
+The source checks (lock, design, bench, coverage, mutants) were run on the
+same sources with ``--only lock,design,bench,coverage,mutants``. DRC and LVS
+read the streamed GDS before fill, because fill ended too late in the
+session to start them after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on R1
+   * - size, placement, structure, equiv, rtl, crossings, grid, macros, power, corners, sdc, constrained, exceptions
+     - pass
+   * - gatesim
+     - pass, 24 of 24 (12 runs on the synthesized and the final netlist)
+   * - power
+     - 218.11 mW in ``test=workload``
+   * - routing
+     - fail: 20,731 shorts, most on Metal4 and Metal5 over the east macros against VDD; 7,014 Metal4 and 3,940 Metal5 spacing markers
+   * - antenna
+     - fail: 641 nets (no repair round)
+   * - parasitics
+     - fail: ``spare_169_tie0_net`` open
+   * - slack
+     - fail: setup -4.897 ns (``u_dec_unpack``), hold -0.688 ns slow, -0.438 ns fast, scan_shift recovery -2.249 ns
+   * - clocks
+     - fail: clock-pin slew 598.55 ps at typical on 45 pins
+   * - electrical
+     - fail: 1,067 slew and 214 capacitance misses at the slow corner
+   * - ir
+     - fail: 20.0% VDD, 21.3% VSS
+   * - goals, record
+     - not judged in a partial run (the bench figures and the run table row come from a full run)
+   * - drc, lvs
+     - see below
+
+Every failing item is a row of ``signoff/pending``.
+
+The drop needs its own look. Binned by 250 um, the worst VDD drop is almost
+flat along x inside a band of rows and changes from band to band (32 mV
+around y = 750 um, 107 to 240 mV between y = 1,500 and 2,000 um), although
+the TopMetal1 straps under the taps run the full height. The resistor model
+of ``flow/grid_model.py`` predicts no such pattern, so a connection in the
+grid is weaker than the model assumes. OpenROAD's own analysis in the decap
+step also reported a very large drop. ``check_power_grid`` passes on both
+nets.
+
+Own checks on the final database: scan shift through all 16 chains passes
+(0 mismatches), the four-state run passes, the decap share is 5.50%, the
+views check passes, and each of these fails on its broken copy. The
+floorplan check fails on utilization (56.0% of the core, allowed 48% to
+56%), and the spare check on 43 logic cells without a spare group within 150
+um, both listed in ``signoff/pending``.
+
+The routed layout (before fill) is ``doc/layout_routed.png``, drawn by
+``flow/picture_gds.py``. Next: relieve the east column (the unpacker's wires
+between the fetch and coefficient streets), find the weak grid connection,
+then repair timing, antennas and the electrical misses on a routed database
+that converges.

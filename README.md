@@ -15,30 +15,35 @@ edge.
 ![placed layout](doc/layout_placed.png)
 
 **Status: not signed off.** The RTL is frozen at commit f23fdbd. Run R1
-(flow of commit fe100ef) takes it through placement, clock tree and global
-route with the reworked power grid and wider macro streets; global routing
-still overflows in the east macro column. Figures come from run R1 unless a
-row names another run; the bench, coverage and mutant rows come from
-`signoff run --only lock,design,bench,coverage,mutants` on commit fe100ef.
+(flow of commit fe100ef, RTL of f23fdbd) went through detailed routing,
+fill and GDS, and sign-off ran every check on it: the logic checks pass, and
+routing, timing, drop, antennas and the electrical limits fail because the
+east macro column is congested. Figures come from run R1
+(`runs/r1_route_signoff.rst`) unless a row names another run; the bench,
+coverage and mutant rows come from `signoff run --only
+lock,design,bench,coverage,mutants` on the same sources.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `core_clk` setup, slow corner, `func`, after the clock tree | 0 at sign-off | -0.002 ns | R1 |
-| `core_clk` setup on global routes | 0 at sign-off | -3.347 ns (`u_dec_unpack`) | R1 |
-| hold after the clock tree, both corners | 0 | +0.030 ns slow, +0.012 ns fast | R1 |
-| macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | 1.189 ns, 0.538 ns | R1 |
+| `core_clk` setup, slow corner | 0 | -4.897 ns routed (`u_dec_unpack`); -0.002 ns after the clock tree | R1 sign-off |
+| hold, slow and fast corners | 0 | -0.688 ns and -0.438 ns routed; +0.030 and +0.012 ns after the tree | R1 sign-off |
+| macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | 1.189 ns, 0.538 ns | R1 clock tree |
 | global route overflow | 0 | 74,644 (was 294,137) | R1 |
-| static drop, five taps a rail | at most 1.6% | 1.23% in the grid's resistor model at 0.41 W | R1 grid, `flow/grid_model.py` |
+| router violations, shorts | 0 | 99,759 after 5 iterations; 20,731 shorts in sign-off | R1 |
+| antenna | no violation | 641 nets (no repair round) | R1 sign-off |
+| static drop, five taps a rail | at most 1.6% | 20.0% VDD, 21.3% VSS at 218 mW | R1 sign-off |
+| logic checks on the final netlist | pass | gatesim 24 of 24, equiv, rtl, structure, crossings pass | R1 sign-off |
+| scan shift, four-state run | pass | 16 chains, 0 mismatches; no unknown control output | own checks on R1 |
+| decap, spares | at least 5%; a group within 150 um | 5.50%; 43 cells out of reach | own checks on R1 |
 | encoder cycles a precinct | at most 473 (requirements: 320) | 383.5 | bench `test=workload` |
 | decoder cycles a precinct | at most 473 (requirements: 256) | 306 | bench `test=workload` |
 | input backlog at 1080p60 | at most 1,024 beats | 1,101 | bench `test=cea1080` |
-| cells | about 31,000 | 81,433 synthesized, 98,438 placed (P7) | P7 |
-| utilization, aspect | 52%, about 1.6:1 | 51.9%, 1.60 (3,530.40 x 2,211.30 um) | P7, kept in R1 |
-| bench | every run passes | 12 of 12 | `signoff --only bench` |
+| cells | about 31,000 | 81,433 synthesized without ABC buffers (sign-off counts 93,666) | R1 |
+| utilization, aspect | 52%, about 1.6:1 | 51.9% planned, 56.0% final; 1.60 (3,530.40 x 2,211.30 um) | R1 |
 | coverage | 90% lines and branches | 99.86% and 99.49% | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 95% (19 of 20) | `signoff --only mutants` |
 
-The picture shows run R1's placement: macros in grey, standard cells in
+The picture shows run R1's placement (`doc/layout_routed.png` shows its routed GDS): macros in grey, standard cells in
 green and blue, soft blockages in yellow, TopMetal1 straps in orange and pins
 in red on the south edge. `make picture` draws it.
 
@@ -52,22 +57,29 @@ Closed:
   cycle model and the generated bench cases.
 - RTL of every unit, frozen at f23fdbd with the outline recorded in the
   specification (RTL freeze), and a self-checking top-level bench whose 12
-  runs pass. Coverage runs in CI.
+  runs pass on the RTL and on both netlists. Coverage runs in CI.
 - Constraints for `func`, `scan_shift` and `mbist`, and the flow stages from
   synthesis to detailed routing, the final stage, GDS stream and fill, and
   the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC).
-- Power grid without via bars under the Metal5 straps, with the taps of the
-  integration notes.
+- A first filled GDS (run R1) and a sign-off run of every check on it.
 - Own checks for the floorplan, scan shift, unknown outputs after reset,
   spare gates, decap, density, the GDS stream and the views, each seen to
   fail on a bad input.
 
-Open (each is a row of `signoff/pending` where it has a figure):
+Open (each is a row of `signoff/pending`):
 
-- Global route overflow of 74,644, almost all in and over the east macro
-  column, where the unpacker's wires cross the precinct pair (runs/
-  `r1_grid_streets.rst`). Detailed routing of this state, fill, GDS and the
-  full sign-off in every mode are the next steps.
+- Routing: the east macro column overflows in global routing, so the
+  routed layout has shorts and spacing errors, an open net, antenna
+  violations, and setup, hold, slew and capacitance misses on detoured wires.
+  The unpacker's wires between the fetch and coefficient streets cross the
+  precinct pair; a reordered column and a region fence were tried and did
+  not help (`runs/r1_grid_streets.rst`).
+- Static drop of 20% against 1.6%: a connection in the grid is weaker than
+  the grid's resistor model assumes, and is not yet found.
+- DRC and LVS of run R1 ran on the GDS before fill (`runs/r1_route_signoff.rst`).
+  Fill takes 49 minutes on the routed layout.
+- The kit's global TopMetal2 density rule (TM2.c) cannot be met by a block
+  that draws nothing above TopMetal1.
 - Size: about 2.6 times the planned 31,000 cells; `dec_hlift` alone is about
   23,000. The locked cell limit is read by sign-off as a bar of 93,000.
 - Throughput against the requirements' periods (320 and 256 cycles), the
@@ -76,8 +88,8 @@ Open (each is a row of `signoff/pending` where it has a figure):
   reaches.
 - `mbist` mode uses the same constraints as `func`; the BIST enable is not
   held by case analysis, so the BIST paths are timed in both modes alike.
-- The kit's global TopMetal2 density rule (TM2.c) cannot be met by a block
-  that draws nothing above TopMetal1.
+- Final utilization 56.0% and 43 cells without a spare group in reach, from
+  the own checks.
 
 ## Building and testing
 
