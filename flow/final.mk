@@ -69,10 +69,11 @@ sys.exit(1 if failed else 0)
 endef
 
 # density_rules(GDS, report name)
-density_rules = rm -f $(FLOW_BUILD)/reports/$(2).lyrdb && \
-  klayout -b -r $(KIT_RULES)/density.drc -rd input=$(1) -rd topcell=$(GDS_TOP) -rd threads=4 \
-    -rd report=$(FLOW_BUILD)/reports/$(2).lyrdb -rd log=$(FLOW_BUILD)/logs/$(2).log > /dev/null && \
-  python3 -c "$$DENSITY_MARKERS" $(FLOW_BUILD)/reports/$(2).lyrdb $(FLOW_BUILD)/logs/$(2).log "$(DENSITY_CHIP_LEVEL)"
+# The deck takes its paths from its own folder, so they are given absolute.
+density_rules = rm -f $(abspath $(FLOW_BUILD))/reports/$(2).lyrdb && \
+  klayout -b -r $(KIT_RULES)/density.drc -rd input=$(abspath $(1)) -rd topcell=$(GDS_TOP) -rd threads=4 \
+    -rd report=$(abspath $(FLOW_BUILD))/reports/$(2).lyrdb -rd log=$(abspath $(FLOW_BUILD))/logs/$(2).log > /dev/null && \
+  python3 -c "$$DENSITY_MARKERS" $(abspath $(FLOW_BUILD))/reports/$(2).lyrdb $(abspath $(FLOW_BUILD))/logs/$(2).log "$(DENSITY_CHIP_LEVEL)"
 
 density-check: gds
 	$(call density_rules,$(FLOW_BUILD)/6_final.gds,6_density)

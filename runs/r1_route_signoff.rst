@@ -61,8 +61,10 @@ session to start them after it.
      - fail: 20.0% VDD, 21.3% VSS
    * - goals, record
      - not judged in a partial run (the bench figures and the run table row come from a full run)
-   * - drc, lvs
-     - see below
+   * - drc (GDS before fill)
+     - fail: spacing M2.b 201, M3.b 26, M4.b 4,336, M4.e 1,517, M5.b 3,721, M5.e 379, V4.b 100; every density rule, since that GDS has no fill; TM2.c
+   * - lvs (GDS before fill)
+     - fail: 48 shorts, one of them VDD with VSS at ``_05_`` (2,202.48, 345.87 um); opens, ports, devices and the rest pass
 
 Every failing item is a row of ``signoff/pending``.
 
@@ -74,6 +76,13 @@ of ``flow/grid_model.py`` predicts no such pattern, so a connection in the
 grid is weaker than the model assumes. OpenROAD's own analysis in the decap
 step also reported a very large drop. ``check_power_grid`` passes on both
 nets.
+
+The kit's density deck on the filled GDS (``make density-check``) still
+finds Metal2 at 31.42% and Metal3 at 32.03% against 35%, with 6 and 3
+windows under 25%; Activ is at 36.72%, Metal1 44.96%, Metal4 35.92%, Metal5
+46.87% and TopMetal1 55.60%. The first try of that check stopped without a
+report, because the deck resolves relative paths from its own folder; the
+make rule now passes absolute ones.
 
 Own checks on the final database: scan shift through all 16 chains passes
 (0 mismatches), the four-state run passes, the decap share is 5.50%, the

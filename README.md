@@ -32,6 +32,8 @@ lock,design,bench,coverage,mutants` on the same sources.
 | router violations, shorts | 0 | 99,759 after 5 iterations; 20,731 shorts in sign-off | R1 |
 | antenna | no violation | 641 nets (no repair round) | R1 sign-off |
 | static drop, five taps a rail | at most 1.6% | 20.0% VDD, 21.3% VSS at 218 mW | R1 sign-off |
+| DRC, LVS | no marker, clean | 10,280 spacing markers and the density rules (GDS before fill); 48 shorts | R1 sign-off |
+| density after fill | every layer and window | Metal2 31.4%, Metal3 32.0% against 35%; TM2.c at chip level | `make density-check` on R1 |
 | logic checks on the final netlist | pass | gatesim 24 of 24, equiv, rtl, structure, crossings pass | R1 sign-off |
 | scan shift, four-state run | pass | 16 chains, 0 mismatches; no unknown control output | own checks on R1 |
 | decap, spares | at least 5%; a group within 150 um | 5.50%; 43 cells out of reach | own checks on R1 |
@@ -76,8 +78,10 @@ Open (each is a row of `signoff/pending`):
   not help (`runs/r1_grid_streets.rst`).
 - Static drop of 20% against 1.6%: a connection in the grid is weaker than
   the grid's resistor model assumes, and is not yet found.
-- DRC and LVS of run R1 ran on the GDS before fill (`runs/r1_route_signoff.rst`).
-  Fill takes 49 minutes on the routed layout.
+- DRC and LVS of run R1 ran on the GDS before fill (`runs/r1_route_signoff.rst`):
+  spacing markers from the router, 48 LVS shorts (one between VDD and VSS).
+  Fill leaves Metal2 and Metal3 under their density minimum and takes 49
+  minutes on the routed layout.
 - The kit's global TopMetal2 density rule (TM2.c) cannot be met by a block
   that draws nothing above TopMetal1.
 - Size: about 2.6 times the planned 31,000 cells; `dec_hlift` alone is about
