@@ -104,12 +104,12 @@ global router's total after its congestion iterations.
      - 3,530 x 2,211
    * - R1
      - f23fdbd (synthesis of 2441aea)
-     - global route, new grid and wider streets; detailed route started
-     - +0.060 placed, -0.002 after the tree, -3.347 on global routes
-     - -0.002 after the tree
-     - +0.030 after the tree
+     - detailed route (5 iterations), fill, GDS, sign-off
+     - +0.060 placed, -0.002 after the tree, -4.897 routed (sign-off)
+     - -2,008 routed (sign-off)
+     - -0.688 routed (sign-off)
      - 74,644
-     - not read
+     - 99,759 router violations; 10,280 spacing markers in DRC
      - 81,433 / not read
      - 3,530 x 2,211
 
@@ -133,4 +133,4 @@ wider macro streets (``r1_grid_streets.rst``).
 
 Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 ``p5_setup_repair.rst``, ``p6_signoff_checks.rst``, ``cts7_groute.rst``,
-``r1_grid_streets.rst``.
+``r1_grid_streets.rst``, ``r1_route_signoff.rst``.
