@@ -61,3 +61,7 @@ max = 473
 [[goal]]
 figure = "bench_dec_cycles_per_precinct"
 max = 473
+
+[[goal]]
+figure = "die_area_um2"
+max = 7807000
