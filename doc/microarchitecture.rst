@@ -87,9 +87,16 @@ Both wrappers have the same ports, with an address of 9 bits
    * - ``bist_mode``
      - in
      - level from ``mbist``; selects the BIST port after a guard cycle
-   * - ``bist_read``, ``bist_write``, ``bist_address``, ``bist_write_data``
+   * - ``bist_read``, ``bist_write``, ``bist_address``
      - in
      - BIST access, registered in the wrapper before the macro pins
+   * - ``bist_background``
+     - in
+     - BIST write data, one bit registered in the wrapper and copied to all
+       64 A_BIST_DIN pins
+   * - ``bist_all_ones``, ``bist_any_one``
+     - out
+     - AND and OR of the capture register, registered in the wrapper
 
 A_DLY is tied high and A_BM and A_BIST_BM are all ones. The wrapper asserts
 that the two functional enables never meet, and that no functional access

@@ -374,6 +374,13 @@ change of A_BIST_EN. The result is one fail bit per macro. After BIST the
 encoder and decoder pointers are cleared and the encoder restarts at the next
 start of frame.
 
+Every word that BIST writes holds the same value in all 64 bits. A read
+passes when the word is all ones where ones are expected and holds no one
+where zeros are expected, so each wrapper returns only those two facts about
+its read word. Note that a fault coupling two bits of one word is found only
+when it drives the victim bit against the value just written to the whole
+word.
+
 Physical checklist
 ------------------
 

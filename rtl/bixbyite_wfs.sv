@@ -157,11 +157,9 @@ module bixbyite_wfs #(
   logic [15:0]       bist_read;
   logic [15:0]       bist_write;
   logic [8:0]        bist_address;
-  logic [63:0]       bist_write_data;
-  logic [15:0][63:0] bist_read_data;
-
-  assign bist_read_data = {dec_line_read_data, dec_coef_read_data, dec_fetch_read_data,
-                           enc_pay_read_data, enc_prec_read_data, enc_line_read_data};
+  logic              bist_background;
+  logic [15:0]       bist_all_ones;
+  logic [15:0]       bist_any_one;
 
   // REGISTER FILE
   reg_file u_reg_file (
@@ -225,8 +223,9 @@ module bixbyite_wfs #(
     .bist_read       (bist_read),
     .bist_write      (bist_write),
     .bist_address    (bist_address),
-    .bist_write_data (bist_write_data),
-    .bist_read_data  (bist_read_data)
+    .bist_background (bist_background),
+    .bist_all_ones   (bist_all_ones),
+    .bist_any_one    (bist_any_one)
   );
 
   // ENCODER FRONT END
@@ -717,7 +716,9 @@ module bixbyite_wfs #(
     .bist_read       (bist_read[0]),
     .bist_write      (bist_write[0]),
     .bist_address    (bist_address),
-    .bist_write_data (bist_write_data)
+    .bist_background (bist_background),
+    .bist_all_ones   (bist_all_ones[0]),
+    .bist_any_one    (bist_any_one[0])
   );
 
   sram_512x64 u_enc_line1 (
@@ -732,7 +733,9 @@ module bixbyite_wfs #(
     .bist_read       (bist_read[1]),
     .bist_write      (bist_write[1]),
     .bist_address    (bist_address),
-    .bist_write_data (bist_write_data)
+    .bist_background (bist_background),
+    .bist_all_ones   (bist_all_ones[1]),
+    .bist_any_one    (bist_any_one[1])
   );
 
   sram_512x64 u_enc_line2 (
@@ -747,7 +750,9 @@ module bixbyite_wfs #(
     .bist_read       (bist_read[2]),
     .bist_write      (bist_write[2]),
     .bist_address    (bist_address),
-    .bist_write_data (bist_write_data)
+    .bist_background (bist_background),
+    .bist_all_ones   (bist_all_ones[2]),
+    .bist_any_one    (bist_any_one[2])
   );
 
   sram_512x64 u_enc_line3 (
@@ -762,7 +767,9 @@ module bixbyite_wfs #(
     .bist_read       (bist_read[3]),
     .bist_write      (bist_write[3]),
     .bist_address    (bist_address),
-    .bist_write_data (bist_write_data)
+    .bist_background (bist_background),
+    .bist_all_ones   (bist_all_ones[3]),
+    .bist_any_one    (bist_any_one[3])
   );
 
   sram_256x64 u_enc_prec0 (
@@ -777,7 +784,9 @@ module bixbyite_wfs #(
     .bist_read       (bist_read[4]),
     .bist_write      (bist_write[4]),
     .bist_address    (bist_address[7:0]),
-    .bist_write_data (bist_write_data)
+    .bist_background (bist_background),
+    .bist_all_ones   (bist_all_ones[4]),
+    .bist_any_one    (bist_any_one[4])
   );
 
   sram_256x64 u_enc_prec1 (
@@ -792,7 +801,9 @@ module bixbyite_wfs #(
     .bist_read       (bist_read[5]),
     .bist_write      (bist_write[5]),
     .bist_address    (bist_address[7:0]),
-    .bist_write_data (bist_write_data)
+    .bist_background (bist_background),
+    .bist_all_ones   (bist_all_ones[5]),
+    .bist_any_one    (bist_any_one[5])
   );
 
   sram_256x64 u_enc_pay0 (
@@ -807,7 +818,9 @@ module bixbyite_wfs #(
     .bist_read       (bist_read[6]),
     .bist_write      (bist_write[6]),
     .bist_address    (bist_address[7:0]),
-    .bist_write_data (bist_write_data)
+    .bist_background (bist_background),
+    .bist_all_ones   (bist_all_ones[6]),
+    .bist_any_one    (bist_any_one[6])
   );
 
   sram_256x64 u_enc_pay1 (
@@ -822,7 +835,9 @@ module bixbyite_wfs #(
     .bist_read       (bist_read[7]),
     .bist_write      (bist_write[7]),
     .bist_address    (bist_address[7:0]),
-    .bist_write_data (bist_write_data)
+    .bist_background (bist_background),
+    .bist_all_ones   (bist_all_ones[7]),
+    .bist_any_one    (bist_any_one[7])
   );
 
   sram_256x64 u_dec_fetch0 (
@@ -837,7 +852,9 @@ module bixbyite_wfs #(
     .bist_read       (bist_read[8]),
     .bist_write      (bist_write[8]),
     .bist_address    (bist_address[7:0]),
-    .bist_write_data (bist_write_data)
+    .bist_background (bist_background),
+    .bist_all_ones   (bist_all_ones[8]),
+    .bist_any_one    (bist_any_one[8])
   );
 
   sram_256x64 u_dec_fetch1 (
@@ -852,7 +869,9 @@ module bixbyite_wfs #(
     .bist_read       (bist_read[9]),
     .bist_write      (bist_write[9]),
     .bist_address    (bist_address[7:0]),
-    .bist_write_data (bist_write_data)
+    .bist_background (bist_background),
+    .bist_all_ones   (bist_all_ones[9]),
+    .bist_any_one    (bist_any_one[9])
   );
 
   sram_256x64 u_dec_coef0 (
@@ -867,7 +886,9 @@ module bixbyite_wfs #(
     .bist_read       (bist_read[10]),
     .bist_write      (bist_write[10]),
     .bist_address    (bist_address[7:0]),
-    .bist_write_data (bist_write_data)
+    .bist_background (bist_background),
+    .bist_all_ones   (bist_all_ones[10]),
+    .bist_any_one    (bist_any_one[10])
   );
 
   sram_256x64 u_dec_coef1 (
@@ -882,7 +903,9 @@ module bixbyite_wfs #(
     .bist_read       (bist_read[11]),
     .bist_write      (bist_write[11]),
     .bist_address    (bist_address[7:0]),
-    .bist_write_data (bist_write_data)
+    .bist_background (bist_background),
+    .bist_all_ones   (bist_all_ones[11]),
+    .bist_any_one    (bist_any_one[11])
   );
 
   sram_512x64 u_dec_line0 (
@@ -897,7 +920,9 @@ module bixbyite_wfs #(
     .bist_read       (bist_read[12]),
     .bist_write      (bist_write[12]),
     .bist_address    (bist_address),
-    .bist_write_data (bist_write_data)
+    .bist_background (bist_background),
+    .bist_all_ones   (bist_all_ones[12]),
+    .bist_any_one    (bist_any_one[12])
   );
 
   sram_512x64 u_dec_line1 (
@@ -912,7 +937,9 @@ module bixbyite_wfs #(
     .bist_read       (bist_read[13]),
     .bist_write      (bist_write[13]),
     .bist_address    (bist_address),
-    .bist_write_data (bist_write_data)
+    .bist_background (bist_background),
+    .bist_all_ones   (bist_all_ones[13]),
+    .bist_any_one    (bist_any_one[13])
   );
 
   sram_512x64 u_dec_line2 (
@@ -927,7 +954,9 @@ module bixbyite_wfs #(
     .bist_read       (bist_read[14]),
     .bist_write      (bist_write[14]),
     .bist_address    (bist_address),
-    .bist_write_data (bist_write_data)
+    .bist_background (bist_background),
+    .bist_all_ones   (bist_all_ones[14]),
+    .bist_any_one    (bist_any_one[14])
   );
 
   sram_512x64 u_dec_line3 (
@@ -942,7 +971,9 @@ module bixbyite_wfs #(
     .bist_read       (bist_read[15]),
     .bist_write      (bist_write[15]),
     .bist_address    (bist_address),
-    .bist_write_data (bist_write_data)
+    .bist_background (bist_background),
+    .bist_all_ones   (bist_all_ones[15]),
+    .bist_any_one    (bist_any_one[15])
   );
 
 endmodule

@@ -23,8 +23,9 @@ module mbist (
   output logic [15:0]       bist_read,
   output logic [15:0]       bist_write,
   output logic [8:0]        bist_address,
-  output logic [63:0]       bist_write_data,
-  input  logic [15:0][63:0] bist_read_data
+  output logic              bist_background,
+  input  logic [15:0]       bist_all_ones,
+  input  logic [15:0]       bist_any_one
 );
 
   // Macros 4 to 11 have 256 words and take part only below address 256.
@@ -32,7 +33,7 @@ module mbist (
 
   localparam int ENTRY_CYCLES = 1;
   localparam int EXIT_CYCLES = 4;
-  localparam int DRAIN_CYCLES = 5;
+  localparam int DRAIN_CYCLES = 6;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -193,20 +194,21 @@ module mbist (
       bist_read <= 16'd0;
       bist_write <= 16'd0;
       bist_address <= 9'd0;
-      bist_write_data <= 64'd0;
+      bist_background <= 1'b0;
     end else begin
       bist_read <= (issue && step_read) ? (address[8] ? ~SMALL_MACROS : 16'hFFFF) : 16'd0;
       bist_write <= (issue && !step_read) ? (address[8] ? ~SMALL_MACROS : 16'hFFFF) : 16'd0;
       bist_address <= address;
-      bist_write_data <= {64{step_data}};
+      bist_background <= step_data;
     end
   end
 
   // COMPARE PIPELINE
-  // Read data returns three cycles after the read leaves this block: the
-  // wrapper's input register, the macro and the wrapper's capture register.
-  logic [15:0] check_delay [3];
-  logic        expect_delay [3];
+  // A read's result returns four cycles after the read leaves this block:
+  // the wrapper's input register, the macro, the capture register and the
+  // wrapper's reduction register.
+  logic [15:0] check_delay [4];
+  logic        expect_delay [4];
   logic [15:0] mismatch;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -214,27 +216,31 @@ module mbist (
       check_delay[0] <= 16'd0;
       check_delay[1] <= 16'd0;
       check_delay[2] <= 16'd0;
+      check_delay[3] <= 16'd0;
       expect_delay[0] <= 1'b0;
       expect_delay[1] <= 1'b0;
       expect_delay[2] <= 1'b0;
+      expect_delay[3] <= 1'b0;
     end else begin
       check_delay[0] <= bist_read;
       check_delay[1] <= check_delay[0];
       check_delay[2] <= check_delay[1];
-      expect_delay[0] <= bist_write_data[0];
+      check_delay[3] <= check_delay[2];
+      expect_delay[0] <= bist_background;
       expect_delay[1] <= expect_delay[0];
       expect_delay[2] <= expect_delay[1];
+      expect_delay[3] <= expect_delay[2];
     end
   end
 
-  // Read data is either all zeros or all ones, so a reduction replaces a word compare.
+  // Expected ones need an all-ones word, expected zeros a word with no one.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch <= 16'd0;
+    end else if (expect_delay[3]) begin
+      mismatch <= check_delay[3] & ~bist_all_ones;
     end else begin
-      for (int m = 0; m < 16; m++) begin
-        mismatch[m] <= check_delay[2][m] && (expect_delay[2] ? !(&bist_read_data[m]) : (|bist_read_data[m]));
-      end
+      mismatch <= check_delay[3] & bist_any_one;
     end
   end
 

@@ -1,4 +1,4 @@
-// 512x64 single-port SRAM macro with read capture register and BIST guard.
+// 512x64 single-port SRAM macro with read capture register, BIST guard and BIST read reduction.
 module sram_512x64 (
   input  logic              clk,
   input  logic              rst_n,
@@ -11,7 +11,9 @@ module sram_512x64 (
   input  logic              bist_read,
   input  logic              bist_write,
   input  logic [8:0]        bist_address,
-  input  logic [63:0]       bist_write_data
+  input  logic              bist_background,
+  output logic              bist_all_ones,
+  output logic              bist_any_one
 );
 
   logic              mode_sample;
@@ -21,7 +23,7 @@ module sram_512x64 (
   logic              bist_read_q;
   logic              bist_write_q;
   logic [8:0]        bist_address_q;
-  logic [63:0]       bist_write_data_q;
+  logic              bist_background_q;
   logic              macro_enable;
   logic              macro_bist_enable;
   logic [63:0]       macro_read_data;
@@ -57,7 +59,7 @@ module sram_512x64 (
 
   always_ff @(posedge clk) begin
     bist_address_q <= bist_address;
-    bist_write_data_q <= bist_write_data;
+    bist_background_q <= bist_background;
   end
 
   assign macro_enable = (read_enable || write_enable) && functional_open;
@@ -80,13 +82,22 @@ module sram_512x64 (
     .A_BIST_WEN  (bist_write_q),
     .A_BIST_REN  (bist_read_q),
     .A_BIST_ADDR (bist_address_q),
-    .A_BIST_DIN  (bist_write_data_q),
+    .A_BIST_DIN  ({64{bist_background_q}}),
     .A_BIST_BM   ({64{1'b1}})
   );
 
   // READ CAPTURE
   always_ff @(posedge clk) begin
     read_data <= macro_read_data;
+  end
+
+  // BIST READ REDUCTION
+  // Every bit of a March background word is the same, so two bits tell the
+  // engine whether a read matched. Both are registered here, so that the long
+  // run to the engine starts at a flop.
+  always_ff @(posedge clk) begin
+    bist_all_ones <= &read_data;
+    bist_any_one <= |read_data;
   end
 
   // ASSERTIONS

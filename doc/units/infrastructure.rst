@@ -14,7 +14,13 @@ functional enables, address and write data go straight to the macro pins, so
 the owning unit must drive them from its own registers. A_DOUT is loaded into
 the capture register in every cycle, so read data presented in cycle c is
 valid in cycle c + 2 and holds until the next read of that macro. A BIST read
-lands in the same capture register.
+lands in the same capture register. Two registers load the AND and the OR of
+the capture register in every cycle, so the reduction of a read presented in
+cycle c is valid in cycle c + 3. These two bits are the wrapper's only BIST
+outputs.
+
+The BIST write data arrives as one bit (``bist_background``), is registered
+beside the other BIST inputs and drives all 64 A_BIST_DIN pins.
 
 Both wrappers have a ``rst_n`` port (the synchronized core reset) in addition
 to the ports in the microarchitecture notes, because the guard state below
@@ -51,10 +57,14 @@ must start from a known value.
      - in
      - 1
      - level from ``mbist``
-   * - ``bist_read``, ``bist_write``, ``bist_address``, ``bist_write_data``
+   * - ``bist_read``, ``bist_write``, ``bist_address``, ``bist_background``
      - in
-     - 1, 1, 9 or 8, 64
+     - 1, 1, 9 or 8, 1
      - registered in the wrapper before the macro pins
+   * - ``bist_all_ones``, ``bist_any_one``
+     - out
+     - 1, 1
+     - AND and OR of ``read_data``, registered
 
 BIST guard
 ~~~~~~~~~~
@@ -214,8 +224,10 @@ Memory BIST
 up(r1, w0), down(r0, w1), down(r1, w0), up(r0), over addresses 0 to 511 with
 one access a cycle. The 256-word macros (indices 4 to 11 in the memory table)
 are enabled only while address bit 8 is clear. The data background is all
-zeros or all ones, so the compare reduces each read word with a 64-input AND
-or OR.
+zeros or all ones, and the engine sends it as one bit. Each wrapper reduces
+its own read word, so a read fails when a one is expected and
+``bist_all_ones`` is low, or when a zero is expected and ``bist_any_one`` is
+high. The engine reads no read-data net of any macro.
 
 * A ``bist_start`` strobe in the idle state is accepted only with both
   enables clear and ``enc_active``, ``dec_active`` and ``axi_busy`` low.
@@ -224,14 +236,14 @@ or OR.
   ``bist_fail``, raises ``bist_busy`` and ``bist_mode`` at the same edge, and
   the first access leaves the engine two cycles later, in time for the
   wrapper guard.
-* A read leaves the engine in cycle c and its data is compared in cycle c + 3
-  (wrapper input register, macro, capture register). A mismatch sets the
-  macro's fail bit two cycles later.
-* After the last read the engine waits five cycles, drops ``bist_mode`` and
+* A read leaves the engine in cycle c and its result is compared in cycle
+  c + 4 (wrapper input register, macro, capture register, reduction
+  register). A mismatch sets the macro's fail bit two cycles later.
+* After the last read the engine waits six cycles, drops ``bist_mode`` and
   keeps ``bist_busy`` high for four more cycles, so the functional ports are
   open again before any unit can start. Then ``bist_done`` is set.
 
-A full run takes 5,130 cycles from the start strobe to ``bist_done``
+A full run takes 5,131 cycles from the start strobe to ``bist_done``
 (44.6 us). The engine's registers run on a clock gated by a ``clock_gate``
 that is enabled while it is not idle or a start strobe is present.
 
