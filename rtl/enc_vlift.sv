@@ -99,6 +99,7 @@ module enc_vlift (
   result_t result_new;
   token_t  token_new;
   logic    conflict;
+  logic    gap;                          // entry would leave a single bubble ahead
   logic    accept;
 
   // INPUT SKID
@@ -131,7 +132,13 @@ module enc_vlift (
 
   // Entry check against the write that will meet this read
   assign conflict        = stage2.valid & !stage2.last & (stage2.beat[0] == head.beat[0]) & !head.line0;
-  assign accept          = head_valid & run & !conflict;
+
+  // A beat that enters right behind a single bubble would make the next beat meet
+  // the write-back of the beat before it, and a full input would then move at one
+  // beat every two cycles for good. The beat waits a cycle instead, which closes
+  // the bubble.
+  assign gap             = !stage0.valid & stage1.valid & !stage1.last & (stage1.beat[0] != head.beat[0]) & !head.line0;
+  assign accept          = head_valid & run & !conflict & !gap;
   assign skid_valid_next = head_valid & !accept;
 
   always_ff @(posedge clk or negedge rst_n) begin

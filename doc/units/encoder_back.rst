@@ -395,6 +395,89 @@ cycles in which the packer reads the other macro can take a write.
 ``enc_hlift`` sends the groups of a band in index order on one lane, which
 is close to the second row.
 
+In the full design the groups come from ``enc_hlift``, and the groups of a
+band that complete together share a group number and therefore a macro (the
+three luma level 1 bands every four beats, the six chroma level 1 bands
+every eight). Each macro then receives its groups in bursts, while it can
+take only every other cycle during packing. The bench's workload run
+(``test=workload``, full input rate) gives 383.5 cycles a precinct at C = 8,
+against 320 in the requirements. We counted the packer's read cycles, in
+each of which exactly one macro is free for a write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - free write cycles
+     - written
+     - no group for that macro queued
+     - group queued behind one for the other macro
+   * - ``test=cea1080``
+     - 11,520
+     - 7,058
+     - 1,962
+     - 2,500
+   * - ``test=workload``
+     - 8,192
+     - 3,584
+     - 3,332
+     - 1,276
+
+Most cycles without a queued group fall in odd lines, where no groups
+arrive. The last column is the head-of-line loss of the lane queues. In
+scratch copies of the RTL (not kept) we measured other intakes at C = 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - intake
+     - entries
+     - ``enc_group`` cells
+     - ``enc_max_backlog_beats``
+     - ``enc_cycles_per_precinct``
+   * - one queue a lane (this RTL)
+     - 8
+     - 1,444
+     - 610
+     - 383.5
+   * - one queue a lane and macro
+     - 8
+     - 1,947
+     - 614
+     - 388.0
+   * - one queue a macro, two write ports
+     - 8
+     - 2,131
+     - 608
+     - 384.5
+   * - one pool a lane, oldest group for each macro
+     - 8
+     - 2,028
+     - 426
+     - 336.5
+   * - one queue a lane and macro
+     - 16
+     - 3,281
+     - 401
+     - 331.5
+   * - one queue a lane and macro
+     - 32
+     - 6,612
+     - 349
+     - 315.0
+
+At full input rate the write ports bound the period: with one read a cycle
+during packing and writes only in even lines, a pair of precincts needs
+E + O cycles with O at least 256 (the odd line) and E at least 384 (512
+writes and the 256 reads that do not fit into the odd line, two accesses a
+cycle). That is 320 cycles a precinct, unless groups are held across lines,
+which only the 32-entry intake does. The pool intake closes most of the gap
+at the same flop count. It is not built, because it adds about 580 cells
+and because with it the workload run fails its check of STATUS inside both
+frames. That check needs the output inside its window when the input has
+reached 1.25 frames, which depends on the relative speed of the two
+directions and holds at the present encoder speed.
+
 With ``wr_wready`` high throughout, every burst took 16 cycles in runs of
 24 precincts on uniform content, and one burst in 40 took 17 cycles on mixed
 content, where the packer wrote a word during the burst.

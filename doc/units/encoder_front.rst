@@ -154,16 +154,25 @@ When no beat arrives the stages still move with a bubble, so the last pairs
 of a frame leave without waiting for the next frame. After a bubble the
 columns in flight are no longer consecutive, so a beat does not enter when
 it would be read in the same cycle as the write-back of a column of its
-parity. It then enters one cycle later. Stage 0 is gated off on line 0,
-stage 3 on line H - 1, and B is not written on line 0.
+parity (stage 2 holds a column of its parity). It then enters one cycle
+later. Stage 0 is gated off on line 0, stage 3 on line H - 1, and B is not
+written on line 0.
+
+A beat also waits one cycle when stage 0 is empty and stage 1 holds a column
+of the other parity. If it entered, the next beat would find that column in
+stage 2 with its own parity, wait, and leave a new single bubble behind it.
+With the input backed up the pipeline would then take one beat every two
+cycles for good. Waiting closes the bubble instead, and the pipeline returns
+to one beat a cycle. This rule only delays a beat, so the macro ports are
+still protected by the parity check alone.
 
 The beat that enters stage 0 is the head of the input: the skid register
 when it is full, else the beat on the ``px_`` port. A head that does not
 enter (queue full or parity conflict) is kept in the skid register, and
 ``px_ready`` is a register set for the next cycle only when the skid will be
 empty. The skid loads from the port in every cycle in which it is empty, so
-its load enable is one flop. A conflict therefore costs one input cycle, as
-before. ``vl_frame_width``, ``vl_budget`` and ``vl_base`` load when a beat
+its load enable is one flop. A conflict or a wait therefore costs one input
+cycle. ``vl_frame_width``, ``vl_budget`` and ``vl_base`` load when a beat
 with ``px_frame_start`` is taken from the port.
 
 Line 0 sends nothing, so ``vl_frame_start`` rides on the first pair of the
@@ -318,7 +327,11 @@ beat in 88.4% of the cycles in which one is offered. A 128-beat column
 costs the eight-step gap and about eight stalled steps, mostly where two
 groups of one lane fall due together. The odd lines pass ``enc_input`` and
 ``enc_vlift`` at one beat a cycle, because only even lines and the last line
-produce pairs. The registered readies cost no throughput, because every
+produce pairs. Without the wait for a single bubble ahead, a stall anywhere
+below locked ``enc_vlift`` into one beat every two cycles: in the bench's
+1080p60 run (``test=cea1080``) 8,987 of the 23,152 cycles with a backlog had
+a parity conflict, and a precinct column of an even line took 262 cycles to
+enter with the packer idle and 333 with it running. The registered readies cost no throughput, because every
 receiver holds the beat it could not take in its skid register. The input
 register of ``enc_hlift`` adds one step to the flush at the end of a row,
 which matters only where two rows follow each other (the last two lines of a
@@ -354,3 +367,30 @@ engines or the column gap. Assertions in ``enc_hlift`` check the engine
 schedule, the registered fire and band write flags against their
 combinational form, the stall rule, the frame start and the group index,
 and one in ``enc_vlift`` checks the macro ports.
+
+The wait for a single bubble ahead changes only when beats enter, so no
+bench run checks it directly. Every run passes with and without it, and the
+bench reports the backlog without judging it, so an error in this rule shows
+only in the figure below. The figures come from the bench's 1080p60 run
+(``test=cea1080``, two frames of 1,920 x 6) and its workload run
+(``test=workload``, full input rate), with C set in a copy of the top for
+4 and 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C
+     - without the wait
+     - with the wait
+   * - ``enc_max_backlog_beats``
+     - 4, 8, 16
+     - 1,106, 1,101, 1,096
+     - 649, 610, 610
+   * - ``enc_cycles_per_precinct``
+     - 4, 8, 16
+     - 410.5, 383.5, 383.0
+     - 410.5, 383.5, 383.0
+
+The workload's period does not move because at full input rate the limit is
+the write side of the precinct ping-pong (see the encoder back end notes).
