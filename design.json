@@ -65,13 +65,12 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=config",
       "+test=bist",
+      "+test=bist_fault +fault=stuck",
+      "+test=bist_fault +fault=coupling",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2 +case=edge_384x10",
       "+test=case +case=lossless_256x4 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=case +case=window_768x12",
-      "+test=case +case=top_384x10",
-      "+test=case +case=budget_min_512x4",
-      "+test=case +case=smooth_1920x4"
+      "+test=case +case=window_768x12,top_384x10,budget_min_512x4,smooth_1920x4"
     ]
   },
   "spec": "doc/specification.rst",

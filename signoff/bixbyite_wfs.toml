@@ -17,11 +17,16 @@ gds = "$flow/$layout.gds"
 [decks]
 extra_rules = false
 
+# The bench's models of both macros are the kit's behavioral core with a
+# fault site beside it, so that the BIST fault runs can plant a fault without
+# reaching into the design.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_fault_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_fault_model.sv"]
 
 [[mode]]
 name = "func"

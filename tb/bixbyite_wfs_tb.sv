@@ -1,5 +1,62 @@
 `timescale 1ns/1ps
 
+// MACRO FAULTS
+// A fault is planted in the memory array of a macro's simulation model, never
+// in the wrappers or the BIST engine, so that it looks like a defective cell to
+// the whole design. The fault sites are part of the macro models in
+// tb/sram_fault_model.sv. With the kit's own models the bist_fault test finds
+// no site and fails.
+package bench_faults;
+
+  typedef enum int {
+    NO_FAULT,
+    STUCK_AT,
+    COUPLING
+  } fault_kind_t;
+
+  localparam int MACROS = 16;
+
+  // Macro instances in the order of the memory table and of BIST_FAIL
+  localparam string MACRO_NAMES [MACROS] = '{
+    "u_enc_line0", "u_enc_line1", "u_enc_line2", "u_enc_line3",
+    "u_enc_prec0", "u_enc_prec1", "u_enc_pay0", "u_enc_pay1",
+    "u_dec_fetch0", "u_dec_fetch1", "u_dec_coef0", "u_dec_coef1",
+    "u_dec_line0", "u_dec_line1", "u_dec_line2", "u_dec_line3"
+  };
+
+  fault_kind_t kind = NO_FAULT;
+  int          macro = -1;                // index in MACRO_NAMES
+  int          victim_address = 0;
+  int          victim_bit = 0;
+  logic        victim_value = 1'b0;       // stuck value, or the value a coupling event writes
+  int          aggressor_address = 0;
+  int          aggressor_bit = 0;
+  logic [MACROS-1:0] sites_found = '0;
+  longint      events = 0;                // cell changes that the fault forced
+
+  function automatic bit name_character(byte character);
+    return (character >= "a" && character <= "z") || (character >= "A" && character <= "Z")
+        || (character >= "0" && character <= "9") || character == "_";
+  endfunction
+
+  // The RTL names a model u_dec_line2.u_sram, and netlists u_dec_line2/u_sram or
+  // u_u_dec_line2.u_sram, so a name may end a longer one but not start it.
+  function automatic int macro_index(string path);
+    for (int m = 0; m < MACROS; m++) begin
+      string name;
+      int last;
+      name = MACRO_NAMES[m];
+      for (int i = 0; i + name.len() <= path.len(); i++) begin
+        last = i + name.len() - 1;
+        if (path.substr(i, last) == name && (last == path.len() - 1 || !name_character(path[last + 1])))
+          return m;
+      end
+    end
+    return -1;
+  endfunction
+
+endpackage
+
 module bixbyite_wfs_tb;
 
   // REGISTER MAP
@@ -699,6 +756,12 @@ module bixbyite_wfs_tb;
   end
 
   // OUTPUT STREAM SINK
+  // Display line 0 of the window is due DISPLAY_LEAD cycles after the decoder's
+  // frame start, which the ports show first as the frame's first read address.
+  localparam int DISPLAY_LEAD = 2048;
+
+  int     display_frame = 0;              // decoder frame, counted from the first, that the display shows
+  longint display_origin = -1;            // cycle in which beat 0 is due
   bit     display_started = 1'b0;
   int     display_phase = 0;
   int     display_slot = 0;
@@ -749,7 +812,9 @@ module bixbyite_wfs_tb;
           display_max_lag = display_demand - display_taken;
           display_max_lag_line = display_line;
         end
-        if (!display_started && core_rst_n && out_tvalid && out_tuser) begin
+        if (display_origin < 0 && dec_frame_first_cycle.size() > display_frame)
+          display_origin = dec_frame_first_cycle[display_frame] + DISPLAY_LEAD;
+        if (!display_started && display_origin >= 0 && cycle + 1 >= display_origin) begin
           display_started = 1'b1;
           display_phase = TIMING_CYCLE - TIMING_STEP;
         end
@@ -1038,7 +1103,8 @@ module bixbyite_wfs_tb;
   int     rd_position = 0;
   int     rd_serial = 0;
   longint dec_frames_started = 0;
-  longint dec_frame_first_cycle[$];
+  longint dec_frame_first_cycle[$];       // first cycle of each frame's first read address
+  longint ar_valid_since = 0;
 
   function automatic void check_read_address(logic [31:0] address, bit error);
     wfs_case c;
@@ -1067,7 +1133,7 @@ module bixbyite_wfs_tb;
       tag.serial = rd_serial;
       dec_frame_queue.push_back(tag);
       dec_frames_started++;
-      dec_frame_first_cycle.push_back(cycle);
+      dec_frame_first_cycle.push_back(ar_valid_since);
     end
     if (rd_frame_region < 0)
       return;
@@ -1111,6 +1177,8 @@ module bixbyite_wfs_tb;
         else if ({rd_araddr, rd_arlen, rd_arsize, rd_arburst} !== ar_last)
           fail("rd: address channel changed while stalled");
       end
+      if (rd_arvalid && !ar_pending)
+        ar_valid_since = cycle;
       ar_pending <= rd_arvalid && !rd_arready;
       ar_last <= {rd_araddr, rd_arlen, rd_arsize, rd_arburst};
 
@@ -1623,6 +1691,7 @@ module bixbyite_wfs_tb;
     source_blank_lines = 3;
     display_active_beats = c.win_width / 2;
     display_lines = c.win_height;
+    display_frame = int'(dec_frames_started);
     sink_mode = 2;
     commit_accepted("1080p60 pace");
     source_phase = 0;
@@ -1637,6 +1706,8 @@ module bixbyite_wfs_tb;
       fail("1080p60 pace: the display frame did not complete");
     note($sformatf("largest input backlog in line %0d of the paced frame, largest output lag in window line %0d",
                    source_max_backlog_line, display_max_lag_line));
+    note($sformatf("output lag %0d beats with display line 0 due %0d cycles after the decoder's frame start (cycle %0d); the specification allows 0",
+                   display_max_lag, DISPLAY_LEAD, display_origin - DISPLAY_LEAD));
     $display("FIGURE enc_max_backlog_beats %0d", source_max_backlog);
     $display("FIGURE dec_max_lag_beats %0d", display_max_lag);
     source_mode = 0;
@@ -2319,7 +2390,7 @@ module bixbyite_wfs_tb;
 
   // TEST: BIST
   // Done and refused may still show an earlier run, so busy must be seen before the end is judged.
-  task automatic run_bist(input string what);
+  task automatic run_bist(input string what, input logic [15:0] expected_fail = 16'h0);
     logic [31:0] data;
     bit busy_seen;
     busy_seen = 1'b0;
@@ -2339,9 +2410,9 @@ module bixbyite_wfs_tb;
       fail($sformatf("%s: BIST still busy after 2000 reads", what));
       return;
     end
-    if (data[1] != 1'b1 || data[3] != 1'b0)
-      fail($sformatf("%s: BIST reads 0x%08h at the end, expected done without fail", what, data));
-    expect_register(REG_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, {what, ": BIST_FAIL"});
+    if (data[1] != 1'b1 || data[3] != (expected_fail != 16'h0))
+      fail($sformatf("%s: BIST reads 0x%08h at the end, expected done and any-fail %0b", what, data, expected_fail != 16'h0));
+    expect_register(REG_BIST_FAIL, {16'h0, expected_fail}, 32'hFFFF_FFFF, {what, ": BIST_FAIL"});
     expect_register(REG_STATUS, 32'h0, 32'h0000_0004, {what, ": STATUS BIST busy clear"});
   endtask
 
@@ -2427,7 +2498,90 @@ module bixbyite_wfs_tb;
     drain_and_check(noise, "bist: end");
   endtask
 
+  // TEST: BIST WITH A FAULTY MACRO
+  // Every macro in turn gets one faulty cell, and its own BIST_FAIL bit must be
+  // the only one set. Cell positions differ from macro to macro.
+  task automatic plant_fault(input bench_faults::fault_kind_t kind, input int m);
+    int words;
+    words = (m >= 4 && m <= 11) ? 256 : 512;     // 256x64 macros sit in the middle of the memory table
+    bench_faults::macro = m;
+    bench_faults::kind = kind;
+    if (kind == bench_faults::STUCK_AT) begin
+      bench_faults::victim_address = (97 * m + 45) % words;
+      bench_faults::victim_bit = (23 * m + 7) % 64;
+      bench_faults::victim_value = 1'(m % 2);
+    end else begin
+      bench_faults::aggressor_address = (59 * m + 200) % words;
+      bench_faults::aggressor_bit = (29 * m + 11) % 64;
+      bench_faults::victim_address = (bench_faults::aggressor_address + words / 2 + 3 * m + 1) % words;
+      bench_faults::victim_bit = (17 * m + 50) % 64;
+      bench_faults::victim_value = 1'((m + 1) % 2);
+    end
+    bench_faults::events = 0;
+  endtask
+
+  function automatic string fault_text(input int m);
+    if (bench_faults::kind == bench_faults::STUCK_AT)
+      return $sformatf("%s stuck-at-%0d at word %0d bit %0d", bench_faults::MACRO_NAMES[m],
+                       bench_faults::victim_value, bench_faults::victim_address, bench_faults::victim_bit);
+    return $sformatf("%s coupling, word %0d bit %0d rising writes %0d to word %0d bit %0d", bench_faults::MACRO_NAMES[m],
+                     bench_faults::aggressor_address, bench_faults::aggressor_bit, bench_faults::victim_value,
+                     bench_faults::victim_address, bench_faults::victim_bit);
+  endfunction
+
+  task automatic test_bist_fault();
+    string fault_name;
+    bench_faults::fault_kind_t kind;
+    int lossless;
+    int enc_region;
+    int dec_region;
+    if (!$value$plusargs("fault=%s", fault_name))
+      fault_name = "stuck";
+    case (fault_name)
+      "stuck": kind = bench_faults::STUCK_AT;
+      "coupling": kind = bench_faults::COUPLING;
+      default: begin
+        fail($sformatf("bist_fault: unknown fault %s (stuck or coupling)", fault_name));
+        return;
+      end
+    endcase
+    lossless = load_case("lossless_256x4");
+    reset_both(RESET_MIN_NS);
+    if (bench_faults::sites_found != 16'hFFFF)
+      fail($sformatf("bist_fault: fault sites found in macros 0x%04h of the memory table, expected all 16", bench_faults::sites_found));
+    run_bist("bist_fault: before any fault");
+
+    for (int m = 0; m < bench_faults::MACROS; m++) begin
+      plant_fault(kind, m);
+      run_bist({"bist_fault: ", fault_text(m)}, 16'h1 << m);
+      if (bench_faults::events == 0)
+        fail({"bist_fault: ", fault_text(m), ": the fault never changed a cell"});
+      note($sformatf("bist_fault: %s, %0d forced cell changes, BIST_FAIL bit %0d expected alone", fault_text(m), bench_faults::events, m));
+    end
+
+    // Faults removed: BIST passes and the codec runs again
+    bench_faults::kind = bench_faults::NO_FAULT;
+    bench_faults::macro = -1;
+    run_bist("bist_fault: after the faults are removed");
+    if (lossless < 0)
+      return;
+    enc_region = add_region(32'h3200_0000, lossless, 1'b1);
+    dec_region = add_region(32'h3300_0000, lossless, 1'b1);
+    preload_region(dec_region);
+    enc_allowed = '{enc_region};
+    dec_allowed = '{dec_region};
+    program_case(lossless, regions[enc_region].base, regions[dec_region].base, 2'b11);
+    commit_accepted("codec after BIST with faults");
+    push_frame(lossless, FAULT_NONE);
+    wait_enc_frames(1, 40000, "bist_fault: codec after BIST");
+    wait_dec_frames(1, 40000, "bist_fault: codec after BIST");
+    drain_and_check(lossless, "bist_fault: end");
+  endtask
+
   // TEST: ONE CASE, FULL RATE OR STALLED
+  // Cases may run one after another in a run, each from a reset, so every count is taken from its start.
+  int cases_run = 0;
+
   task automatic test_case(input string name, input bit stalls);
     int index;
     int enc_region;
@@ -2435,6 +2589,9 @@ module bixbyite_wfs_tb;
     wfs_case c;
     longint limit;
     longint dec_mark;
+    longint enc_start;
+    longint dec_start;
+    longint source_start;
     int frames_before;
     logic [31:0] data;
     index = load_case(name);
@@ -2442,8 +2599,12 @@ module bixbyite_wfs_tb;
     if (index < 0)
       return;
     c = cases[index];
-    enc_region = add_region(32'h4000_0000, index, 1'b1);
-    dec_region = add_region(32'h5000_0000, index, 1'b1);
+    enc_start = enc_frames_total;
+    dec_start = dec_frames_total;
+    source_start = source_accepted;
+    enc_region = add_region(32'h4000_0000 + 32'(cases_run) * 32'h0100_0000, index, 1'b1);
+    dec_region = add_region(32'h5000_0000 + 32'(cases_run) * 32'h0100_0000, index, 1'b1);
+    cases_run++;
     preload_region(dec_region);
     enc_allowed = '{enc_region};
     dec_allowed = '{dec_region};
@@ -2468,7 +2629,7 @@ module bixbyite_wfs_tb;
     sink_stop_last = 1'b1;
     bresp_hold_frame_end = 1'b1;
     push_frame(index, FAULT_NONE);
-    wait_enc_frames(1, limit, name);
+    wait_enc_frames(enc_start + 1, limit, name);
     wait_out_beat(c.window_beats - 1, limit, name);
     wait_cycles(2000);
     expect_register(REG_STATUS, 32'hB, 32'h0000_0F0F, {name, ": STATUS with the last write response and the last output beat held"});
@@ -2481,8 +2642,8 @@ module bixbyite_wfs_tb;
     expect_register(REG_STATUS, 32'h2, 32'h0000_0F0F, {name, ": STATUS after the last write response"});
     expect_register(REG_DEC_FRAMES, 32'h0, 32'hFFFF_FFFF, {name, ": DEC_FRAMES with the last output beat held"});
     sink_stop_last = 1'b0;
-    wait_dec_frames(1, limit, name);
-    wait_dec_frames(2, limit, name);
+    wait_dec_frames(dec_start + 1, limit, name);
+    wait_dec_frames(dec_start + 2, limit, name);
 
     // Write port held for most of a frame: the encoder must stop its input and lose nothing
     frames_before = 1;
@@ -2496,21 +2657,21 @@ module bixbyite_wfs_tb;
       if (source_accepted != accepted_mark)
         fail($sformatf("%s: %0d input beats taken between 4,000 and 6,000 cycles into a write port hold %s",
                        name, source_accepted - accepted_mark, port_state()));
-      if (source_accepted >= 2 * c.frame.size())
+      if (source_accepted - source_start >= 2 * c.frame.size())
         fail($sformatf("%s: the whole frame was taken during a write port hold", name));
-      note($sformatf("%s: input stopped after %0d of %0d beats of a frame during a write port hold", name, source_accepted - c.frame.size(), c.frame.size()));
+      note($sformatf("%s: input stopped after %0d of %0d beats of a frame during a write port hold", name, source_accepted - source_start - c.frame.size(), c.frame.size()));
       expect_register(REG_STATUS, 32'h1, 32'h0000_0F01, {name, ": STATUS during a write port hold"});
       write_hold = 1'b0;
-      wait_enc_frames(2, limit, {name, ": after a write port hold"});
+      wait_enc_frames(enc_start + 2, limit, {name, ": after a write port hold"});
       wait_source_empty(limit, {name, ": after a write port hold"});
       frames_before = 2;
     end
 
     // Clearing both enables in mid-frame stops each direction at its frame end
     push_frame(index, FAULT_NONE);
-    wait_source_beats(frames_before * c.frame.size() + c.line_beats + 3, limit, name);
+    wait_source_beats(source_start + frames_before * c.frame.size() + c.line_beats + 3, limit, name);
     source_hold = 1'b1;
-    if (source_accepted >= (frames_before + 1) * c.frame.size())
+    if (source_accepted - source_start >= (frames_before + 1) * c.frame.size())
       fail($sformatf("%s: the input frame ended before the hold", name));
     wait_out_beat(c.window_beats / 2 > 0 ? c.window_beats / 2 : 1, limit, name);
     sink_hold = 1'b1;
@@ -2520,7 +2681,7 @@ module bixbyite_wfs_tb;
     dec_mark = dec_frames_total;
     source_hold = 1'b0;
     sink_hold = 1'b0;
-    wait_enc_frames(frames_before + 1, limit, name);
+    wait_enc_frames(enc_start + frames_before + 1, limit, name);
     wait_dec_frames(dec_mark + 1, limit, name);
     wait_write_idle(5000);
     wait_cycles(300);
@@ -2531,8 +2692,8 @@ module bixbyite_wfs_tb;
     wait_cycles(2000);
     if (out_beat != 0)
       fail($sformatf("%s: decoder stopped inside a frame at beat %0d", name, out_beat));
-    if (enc_frames_total != frames_before + 1)
-      fail($sformatf("%s: %0d encoder frames written, expected %0d", name, enc_frames_total, frames_before + 1));
+    if (enc_frames_total - enc_start != frames_before + 1)
+      fail($sformatf("%s: %0d encoder frames written, expected %0d", name, enc_frames_total - enc_start, frames_before + 1));
     read_register(REG_STATUS, data);
     if (data[3:0] != 4'h0)
       fail($sformatf("%s: STATUS reads 0x%08h after both directions stopped, expected bits 3:0 clear %s", name, data, port_state()));
@@ -2610,12 +2771,29 @@ module bixbyite_wfs_tb;
   end
 
   initial begin
-    string case_name;
+    wait (start_test);
+    if (test_name == "bist_fault") begin
+      test_bist_fault();
+      finish_bench();
+    end
+  end
+
+  // +case takes one case or a list separated by commas.
+  initial begin
+    string case_list;
+    int first;
     wait (start_test);
     if (test_name == "stalls" || test_name == "case") begin
-      if (!$value$plusargs("case=%s", case_name))
-        case_name = test_name == "stalls" ? "window_768x12" : "lossless_256x4";
-      test_case(case_name, test_name == "stalls");
+      if (!$value$plusargs("case=%s", case_list))
+        case_list = test_name == "stalls" ? "window_768x12" : "lossless_256x4";
+      first = 0;
+      for (int i = 0; i <= case_list.len(); i++) begin
+        if (i == case_list.len() || case_list[i] == ",") begin
+          if (i > first)
+            test_case(case_list.substr(first, i - 1), test_name == "stalls");
+          first = i + 1;
+        end
+      end
       finish_bench();
     end
   end
@@ -2623,7 +2801,7 @@ module bixbyite_wfs_tb;
   initial begin
     wait (start_test);
     case (test_name)
-      "workload", "cea1080", "resets", "config", "bist", "stalls", "case": ;
+      "workload", "cea1080", "resets", "config", "bist", "bist_fault", "stalls", "case": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_bench();
