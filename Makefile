@@ -49,7 +49,8 @@ FINAL_NETLIST := $(FLOW_BUILD)/6_final_checks.v
 own-checks: gds
 	$(MAKE) check-floorplan-final check-spares check-spares-bad check-decap check-decap-bad \
 	  SPARES_DB=$(FINAL_DB) DECAP_DB=$(FINAL_DB)
-	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad NETLIST_DB=$(FINAL_DB) NETLIST=$(FINAL_NETLIST)
+	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad scan-capture-sim scan-capture-sim-bad bist-sim bist-sim-bad \
+	  NETLIST_DB=$(FINAL_DB) NETLIST=$(FINAL_NETLIST)
 	$(MAKE) density-check density-check-bad stream-check-bad
 	$(MAKE) check-views check-views-bad
 

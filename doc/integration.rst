@@ -3,16 +3,87 @@ Bixbyite-WFS integration notes
 
 The slice is one flat hard block, ``bixbyite_wfs``, placed four times on the
 controller. These notes give what the chip needs from the block and what the
-block needs from the chip.
+block needs from the chip. Positions that follow the layout are not typed in
+here: ``make views`` writes them from the final database, and the figures
+of the run that was handed off stand in the last section.
 
-Pins
-----
+Hand-off views
+--------------
 
-Every pin is on the south edge, west to east in this group order: input
-stream, output stream, AXI write, AXI read, register port, then core clock,
-reset and test. Bits are in ascending order inside a bus. The order is fixed
-by ``flow/pin_order.txt``, which the floorplan reads, and the video fabric is
-laid out from the same file. It never moves.
+``make views`` builds every view from the final database and writes it to
+``build/bixbyite_wfs/views/``. ``make check-views`` compares each view with
+that database (see the checks notes, Hand-off views check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``bixbyite_wfs.gds``
+     - the filled layout, top cell ``bixbyite_wfs``
+   * - ``bixbyite_wfs.lef``
+     - abstract: outline, signal pins as placed, supply pins at the taps,
+       obstructions
+   * - ``bixbyite_wfs_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model of the functional mode at each corner
+   * - ``bixbyite_wfs.v``
+     - final netlist, without fill and decap cells
+   * - ``bixbyite_wfs_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics of every signal net at each corner
+   * - ``bixbyite_wfs_func.sdc``, ``_scan_shift.sdc``, ``_mbist.sdc``
+     - the block's constraints in each mode, after the clock tree
+   * - ``bixbyite_wfs_pins.txt``
+     - the pin order file: every signal pin west to east with its direction,
+       layer and centre, generated from the database
+
+Outline and pins
+----------------
+
+The outline was frozen at RTL freeze (Bixbyite-WFS specification, RTL
+freeze) and is 3,530.40 x 2,211.30 um, origin at the lower left corner.
+Every signal pin is on the south edge, west to east in this group order:
+input stream, output stream, AXI write, AXI read, register port, then core
+clock, reset and test. Bits are in ascending order inside a bus. The order
+is fixed by ``flow/pin_order.txt``, which the floorplan reads, and the video
+fabric is laid out from the same file. It never moves.
+
+Each pin is a 0.26 x 1.0 um shape touching the south edge, on Metal2 and
+Metal4 in turn, 2.4 um from the pin before it, so each layer has a pitch of
+4.8 um. The clock pins are on Metal4 with three free slots on either side.
+The positions are in ``bixbyite_wfs_pins.txt`` and in the LEF. The chip
+reaches the pins from the south only: the abstract obstructs Metal1 to
+TopMetal1 over the whole outline, with a gap of one spacing around each pin.
+
+Supply
+------
+
+The grid uses Metal1 rails, Metal5 straps and TopMetal1 straps in VDD and
+VSS pairs, and nothing of the block is above TopMetal1. Supply enters at
+five taps per rail on TopMetal1, at the centre and the quarter points of the
+core, each on the nearest strap pair. The taps are the only supply pins of
+the abstract: each is a 15 x 15 um square of TopMetal1, the strap across its
+width, and every other part of TopMetal1 is obstructed. The drop analysis of
+sign-off takes the same ten points as its only sources. ``make power``
+writes the positions to ``build/bixbyite_wfs/reports/2_power_taps.txt``,
+and the abstract checks each against the straps of the final database.
+
+The chip must provide, over every tap square, a TopMetal2 strap of the
+tap's net with a TopVia2 array over the square. The VDD and VSS taps of one
+pair lie at the same height, 20 um apart, with 5 um between their squares,
+so a horizontal TopMetal2 strap cannot serve both. Over each pair the chip
+runs TopMetal2 north to south, one strap on each square and no wider than
+the square on the side of the gap, which keeps TopMetal2's 2 um spacing.
+
+The block draws nothing on TopVia2 or TopMetal2. The kit's TopMetal2
+density rules are global over the chip (at least 25% and at most 70%,
+TM2.c and TM2.d), so TopMetal2 over the block's 7.807 mm2, straps and fill
+alike, counts as the chip's. The block's own density check passes every
+other rule after fill and shows TM2.c as a chip-level marker.
+
+The block is signed off against the specification's static drop limit
+(1.6% at peak power, which is 2% at 1.25 times peak) measured from ideal
+taps. The chip's drop from its pads to the taps adds to it, and no share of
+the limit has been set aside for it.
 
 Clocks
 ------
@@ -24,11 +95,16 @@ Clocks
      - period
      - notes
    * - ``core_clk``
-     - 8.695 ns (115 MHz); 40 ns in scan shift
-     - every stream and AXI port is timed to it
+     - 8.695 ns (115 MHz), 40 ns in scan shift
+     - every stream and AXI port, memory BIST
    * - ``reg_clk``
      - 40 ns (25 MHz), asynchronous to ``core_clk``
      - register port only
+
+The clocks need no phase relation, because every crossing inside the block
+is a synchronized handshake. The block's own trees are in the timing model
+as the clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path``, and
+the chip's tree allows for that latency at the ports.
 
 Port budgets follow the specification's limits: 3.5 ns outside the block on
 both video streams, 4.3 ns on both AXI ports and 18 ns on the register port,
@@ -38,12 +114,152 @@ input and output has a register next to its pin.
 Resets
 ------
 
+* Each reset is held low for at least eight ``reg_clk`` periods (320 ns)
+  with both clocks running, because the handshakes between the domains
+  return to idle through synchronizers.
+* The resets may be applied together or alone and released in either
+  order. The specification states what a reset of one domain alone does.
 * ``core_rst_n`` must also reset the fabric side of both AXI ports and both
   video streams, so a burst or a beat is never left half done on one side.
-* ``reg_rst_n`` must also reset the register-port master.
-* Each reset is held low for at least eight ``reg_clk`` periods (320 ns).
-* Both are asserted asynchronously and released synchronously inside the
-  block. In test mode the pins drive the resets directly.
+  ``reg_rst_n`` must also reset the register-port master.
+* Both are asserted asynchronously and released through a two-stage
+  synchronizer in their own domain. Until the release has passed the
+  synchronizer, no port accepts a transfer. With ``test_mode`` high the
+  pins drive the resets directly.
+
+Test
+----
+
+Scan. Every clocked flop of the block is a scan flop on one of 16 chains,
+``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are on ``core_clk`` and
+chain 15 on ``reg_clk``. Chains never mix the two domains, so there is no
+lockup latch. The synchronizer stages are on the chains too, and no chain
+ends on a first stage. The spare flops stand off the chains with their
+clocks tied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - shift
+     - 1
+     - 1
+     - both clocks, at most 25 MHz, one pulse a bit
+   * - capture
+     - 1
+     - 0
+     - one or more pulses of either clock
+   * - functional and BIST
+     - 0
+     - 0
+     - 115 MHz and 25 MHz
+
+``test_mode`` is held high through shift and capture, so both resets come
+straight from their pins, which stay high. The clock gates open with
+``scan_en`` in shift and follow their functional enables in capture. The
+SRAM macros are not on a chain. A capture therefore loads unknown data into
+the 1,024 read capture registers behind the macros, and a pattern
+generator must treat the macros' read data as unknown. The chain order and
+lengths come from the final netlist (``checks/scan_capture_sim/trace_chains.py``).
+
+Memory BIST. A March C- engine tests all 16 macros in parallel through
+their BIST ports. It is started and read through the register port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - use
+   * - 0x18
+     - ``BIST``
+     - write bit 0 = 1 to start; read bit 0 busy, bit 1 done, bit 2
+       refused, bit 3 any fail
+   * - 0x19
+     - ``BIST_FAIL``
+     - bits [15:0], one fail bit per macro
+
+A start is refused unless both enables of ``CTRL`` are clear, the encoder
+and decoder are idle and no AXI transfer is outstanding. After a start,
+software waits for busy or refused, then for done, and reads
+``BIST_FAIL``. The bits follow the specification's memory table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - macros
+   * - 0 to 3
+     - ``u_enc_line0`` to ``u_enc_line3`` (512x64)
+   * - 4, 5
+     - ``u_enc_prec0``, ``u_enc_prec1`` (256x64)
+   * - 6, 7
+     - ``u_enc_pay0``, ``u_enc_pay1`` (256x64)
+   * - 8, 9
+     - ``u_dec_fetch0``, ``u_dec_fetch1`` (256x64)
+   * - 10, 11
+     - ``u_dec_coef0``, ``u_dec_coef1`` (256x64)
+   * - 12 to 15
+     - ``u_dec_line0`` to ``u_dec_line3`` (512x64)
+
+A run takes about 5,200 ``core_clk`` cycles. After it the encoder and
+decoder pointers are cleared and the encoder restarts at the next start of
+frame.
+
+Timing model
+------------
+
+Each corner's Liberty is written by OpenROAD in a session of its own, from
+the final database, the SPEF of that corner and the ``func`` constraints.
+With the corners loaded together, the fast model took the slow
+clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - SRAM macros
+     - extraction (resistance, coupling, ground)
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.17, 1.11, 1.15 times nominal
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 0.83, 0.90, 0.86 times nominal
+
+The arcs start from an ideal edge at each input and carry no clock
+uncertainty and no derate. The chip counts its own input drivers, and it
+derates the block as one of its cells (5% early and late, as the block's
+own sign-off does inside).
+
+The model covers the functional mode. These are left out:
+
+* ``test_mode`` and ``scan_en`` have no arc, since ``func`` holds both at 0.
+  In shift, ``scan_en`` reaches every scan flop and all 52 clock gates, and
+  its timing against both clocks at 40 ns is the block's ``scan_shift``
+  mode (``bixbyite_wfs_scan_shift.sdc``), not the model.
+* In test mode the reset pins drive the flops' resets directly. Their
+  recovery and removal against the clocks in that mode are not in the
+  model, which gives only the bound from each reset pin to its
+  synchronizer.
+* The ``scan_in`` and ``scan_out`` arcs are in the model, because the scan
+  flops' arcs carry no condition on their scan enable, but they were timed
+  at the functional clock period.
+* The BIST engine drives the macros from inside the block and is started
+  and read through the register port, whose arcs are in the model. Its own
+  paths at 115 MHz are the block's ``mbist`` mode.
+* The constant outputs (``wr_awaddr[7:0]``, ``rd_araddr[7:0]``, the upper
+  length, size and burst bits) have no arc.
 
 Video source and sink
 ---------------------
@@ -73,42 +289,6 @@ A decoder that still reads a slot in the middle of a rewrite never runs past
 the slot: the damaged precinct decodes to wrong pixels or zeros, and
 ``STATUS`` bit 11 (``dec_slot_overrun``) may be set.
 
-Supply
-------
-
-The grid uses Metal5 and TopMetal1. Supply enters at five taps per rail on
-TopMetal1, under the chip's TopMetal2 straps. The tap positions are given
-below and are the only sources used for the drop analysis.
-
-The taps are placed with the grid and move with the outline. For the
-outline of run P7 (die 3,530.40 x 2,211.30 um) and the grid of run R1 they
-are, in um from the die's lower left corner:
-
-.. list-table::
-   :header-rows: 1
-
-   * - tap
-     - VDD (x, y)
-     - VSS (x, y)
-   * - 1
-     - 908.02, 556.60
-     - 928.02, 556.60
-   * - 2
-     - 2,621.62, 556.60
-     - 2,641.62, 556.60
-   * - 3
-     - 1,815.22, 1,105.65
-     - 1,835.22, 1,105.65
-   * - 4
-     - 908.02, 1,654.69
-     - 928.02, 1,654.69
-   * - 5
-     - 2,621.62, 1,654.69
-     - 2,641.62, 1,654.69
-
-``make power`` writes the current positions to
-``build/bixbyite_wfs/reports/2_power_taps.txt``.
-
 AXI and stream outputs
 ----------------------
 
@@ -119,3 +299,56 @@ from registers, except ``wr_wvalid``, ``wr_wdata``, ``wr_wlast``,
 registers. The ready inputs are registered at the pin, so the block learns a
 cycle late whether a beat was taken and shows the next beat through that
 multiplexer without a lost cycle.
+
+Figures of the handed-off run
+-----------------------------
+
+.. note::
+
+   These are the figures of run R1, which is not signed off (see the
+   README). The floorplan is being rebuilt, so pin positions, taps, chain
+   lengths and every timing figure will change with the next released run,
+   and this table will be replaced by that run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run R1
+     - source
+   * - outline
+     - 3,530.40 x 2,211.30 um
+     - ``make views``, LEF
+   * - signal pins
+     - 579, centres from x = 34.08 to 2,880.96 um on the south edge
+     - ``bixbyite_wfs_pins.txt``
+   * - supply taps
+     - five a rail, 15 x 15 um on TopMetal1
+     - LEF
+   * - netlist
+     - 109,490 instances without fill and decap, 107,144 signal nets
+     - ``make check-views``
+   * - scan chains
+     - 15 of 1,279 or 1,280 flops and chain 15 of 373; 19,563 flops on
+       chains, every clocked flop, 18 of them synchronizer stages; 230
+       spare flops off the chains
+     - ``make scan-capture-sim``
+   * - scan capture on the final netlist
+     - 8 patterns, 15,360 shift pulses and 15 capture pulses on each
+       clock; no mismatch in 145,547 compared bits (10,957 masked behind the
+       macros) and 2,664 output bits
+     - ``make scan-capture-sim``
+   * - memory BIST on the final netlist
+     - passes with no fault; a stuck-at and a coupling fault in one 512x64
+       and one 256x64 macro each set only that macro's bit; 45.5 us from the
+       start write to the done read, polling included
+     - ``make bist-sim``
+   * - ``core_clk`` tree latency in the model, min to max
+     - 3.04 to 5.09 ns slow, 1.98 to 3.30 ns typical, 1.34 to 2.26 ns fast
+     - Liberty
+   * - ``reg_clk`` tree latency in the model, min to max
+     - 0.62 to 0.78 ns slow, 0.40 to 0.50 ns typical, 0.28 to 0.34 ns fast
+     - Liberty
+   * - setup and hold in sign-off
+     - setup -4.897 ns slow, hold -0.688 ns slow and -0.438 ns fast
+     - R1 sign-off, open
