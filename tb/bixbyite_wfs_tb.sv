@@ -655,6 +655,7 @@ module bixbyite_wfs_tb;
   int     source_blank_lines = 3;
   longint source_max_backlog = 0;
   int     source_max_backlog_line = 0;
+  localparam int SOURCE_BACKLOG_LIMIT = 1024;  // beats the source absorbs at 1080p60
 
   // Framing faults keep every beat at its counted position.
   localparam int FAULT_NONE = 0;
@@ -1710,6 +1711,15 @@ module bixbyite_wfs_tb;
                    display_max_lag, DISPLAY_LEAD, display_origin - DISPLAY_LEAD));
     $display("FIGURE enc_max_backlog_beats %0d", source_max_backlog);
     $display("FIGURE dec_max_lag_beats %0d", display_max_lag);
+
+    // Input backlog bound
+    if (source_max_backlog > SOURCE_BACKLOG_LIMIT)
+      fail($sformatf("1080p60 pace: input backlog %0d beats in line %0d exceeds the specification's %0d",
+                     source_max_backlog, source_max_backlog_line, SOURCE_BACKLOG_LIMIT));
+
+    // An even line takes at most half a beat a cycle, so a backlog of 0 means the measurement never ran.
+    if (source_max_backlog == 0)
+      fail("1080p60 pace: no input backlog was measured");
     source_mode = 0;
     drain_and_check(full, "1080p60 pace");
   endtask

@@ -368,10 +368,9 @@ schedule, the registered fire and band write flags against their
 combinational form, the stall rule, the frame start and the group index,
 and one in ``enc_vlift`` checks the macro ports.
 
-The wait for a single bubble ahead changes only when beats enter, so no
-bench run checks it directly. Every run passes with and without it, and the
-bench reports the backlog without judging it, so an error in this rule shows
-only in the figure below. The figures come from the bench's 1080p60 run
+The wait for a single bubble ahead changes only when beats enter, so only
+the backlog shows it: without it ``test=cea1080`` measures 1,101 beats and
+fails against the specification's 1,024, and every other run passes. The figures come from the bench's 1080p60 run
 (``test=cea1080``, two frames of 1,920 x 6) and its workload run
 (``test=workload``, full input rate), with C set in a copy of the top for
 4 and 16:

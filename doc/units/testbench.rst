@@ -244,7 +244,8 @@ Figures
    * - ``enc_max_backlog_beats``
      - cea1080
      - largest difference, sampled every cycle, between the beats that the
-       line timing has made available and the beats accepted
+       line timing has made available and the beats accepted; the run fails
+       above 1,024, and on 0, which means the measurement never ran
    * - ``dec_max_lag_beats``
      - cea1080
      - largest difference, sampled every cycle, between the beats that the
@@ -302,8 +303,10 @@ Not covered
 * Apart from the budget sweep, the truncation choice is checked only through
   the model's slots, whose costs rarely sit within a few bits of the budget,
   so an error that moves a precinct's cost by a few bits can pass there.
-* The largest input backlog and output lag are reported as figures and not
-  judged.
+* The largest output lag is reported as a figure and not judged. The input
+  backlog is judged against the specification's 1,024 beats, but only in the
+  two six-line frames of ``test=cea1080`` at C = 8, not at a frame's last
+  line at full height.
 * ``lossless_256x4`` is flat apart from seven beats, so in the runs that use
   it a misplaced window or line mostly goes unseen there. The other cases
   carry varied data.
