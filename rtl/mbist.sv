@@ -33,7 +33,7 @@ module mbist (
 
   localparam int ENTRY_CYCLES = 1;
   localparam int EXIT_CYCLES = 4;
-  localparam int DRAIN_CYCLES = 6;
+  localparam int DRAIN_CYCLES = 7;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -204,11 +204,11 @@ module mbist (
   end
 
   // COMPARE PIPELINE
-  // A read's result returns four cycles after the read leaves this block:
+  // A read's result returns five cycles after the read leaves this block:
   // the wrapper's input register, the macro, the capture register and the
-  // wrapper's reduction register.
-  logic [15:0] check_delay [4];
-  logic        expect_delay [4];
+  // wrapper's two reduction registers.
+  logic [15:0] check_delay [5];
+  logic        expect_delay [5];
   logic [15:0] mismatch;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -217,19 +217,23 @@ module mbist (
       check_delay[1] <= 16'd0;
       check_delay[2] <= 16'd0;
       check_delay[3] <= 16'd0;
+      check_delay[4] <= 16'd0;
       expect_delay[0] <= 1'b0;
       expect_delay[1] <= 1'b0;
       expect_delay[2] <= 1'b0;
       expect_delay[3] <= 1'b0;
+      expect_delay[4] <= 1'b0;
     end else begin
       check_delay[0] <= bist_read;
       check_delay[1] <= check_delay[0];
       check_delay[2] <= check_delay[1];
       check_delay[3] <= check_delay[2];
+      check_delay[4] <= check_delay[3];
       expect_delay[0] <= bist_background;
       expect_delay[1] <= expect_delay[0];
       expect_delay[2] <= expect_delay[1];
       expect_delay[3] <= expect_delay[2];
+      expect_delay[4] <= expect_delay[3];
     end
   end
 
@@ -237,10 +241,10 @@ module mbist (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch <= 16'd0;
-    end else if (expect_delay[3]) begin
-      mismatch <= check_delay[3] & ~bist_all_ones;
+    end else if (expect_delay[4]) begin
+      mismatch <= check_delay[4] & ~bist_all_ones;
     end else begin
-      mismatch <= check_delay[3] & bist_any_one;
+      mismatch <= check_delay[4] & bist_any_one;
     end
   end
 

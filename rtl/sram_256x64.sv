@@ -27,6 +27,8 @@ module sram_256x64 (
   logic              macro_enable;
   logic              macro_bist_enable;
   logic [63:0]       macro_read_data;
+  logic [7:0]        group_all_ones;   // one bit for eight neighbouring bits
+  logic [7:0]        group_any_one;
 
   // BIST SELECT AND GUARD
   // A_BIST_EN follows bist_mode two cycles late. Both memory enables are
@@ -93,11 +95,16 @@ module sram_256x64 (
 
   // BIST READ REDUCTION
   // Every bit of a March background word is the same, so two bits tell the
-  // engine whether a read matched. Both are registered here, so that the long
-  // run to the engine starts at a flop.
+  // engine whether a read matched. The capture registers stand along the
+  // whole 784 um pin edge, so groups of eight neighbouring bits are reduced
+  // and registered first, and only the second stage spans the edge.
   always_ff @(posedge clk) begin
-    bist_all_ones <= &read_data;
-    bist_any_one <= |read_data;
+    for (int group = 0; group < 8; group++) begin
+      group_all_ones[group] <= &read_data[8 * group +: 8];
+      group_any_one[group] <= |read_data[8 * group +: 8];
+    end
+    bist_all_ones <= &group_all_ones;
+    bist_any_one <= |group_any_one;
   end
 
   // ASSERTIONS

@@ -237,13 +237,13 @@ high. The engine reads no read-data net of any macro.
   the first access leaves the engine two cycles later, in time for the
   wrapper guard.
 * A read leaves the engine in cycle c and its result is compared in cycle
-  c + 4 (wrapper input register, macro, capture register, reduction
-  register). A mismatch sets the macro's fail bit two cycles later.
-* After the last read the engine waits six cycles, drops ``bist_mode`` and
+  c + 5 (wrapper input register, macro, capture register, and the two
+  reduction registers, eight groups of eight bits and then the word). A mismatch sets the macro's fail bit two cycles later.
+* After the last read the engine waits seven cycles, drops ``bist_mode`` and
   keeps ``bist_busy`` high for four more cycles, so the functional ports are
   open again before any unit can start. Then ``bist_done`` is set.
 
-A full run takes 5,131 cycles from the start strobe to ``bist_done``
+A full run takes 5,132 cycles from the start strobe to ``bist_done``
 (44.6 us). The engine's registers run on a clock gated by a ``clock_gate``
 that is enabled while it is not idle or a start strobe is present.
 
