@@ -63,8 +63,8 @@ foreach inst $macros {
   set owner [lindex [split $name /] 0]
   lappend found $owner
   set box [$inst getBBox]
-  if {[$inst getOrient] ni {R0 MX}} {
-    fail "$name is oriented [$inst getOrient], not R0 or MX"
+  if {[$inst getOrient] ni {R90 MXR90}} {
+    fail "$name is oriented [$inst getOrient], not R90 or MXR90"
     incr macro_faults
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
@@ -91,12 +91,11 @@ foreach inst $macros {
 if {[lsort $found] ne [lsort $expected]} {
   fail "macros found under [lsort $found], expected [lsort $expected]"
 } elseif {!$macro_faults} {
-  pass "16 macros, each R0 or MX, fixed, on the manufacturing grid, inside the core, none overlapping"
+  pass "16 macros, each R90 or MXR90, fixed, on the manufacturing grid, inside the core, none overlapping"
 }
 
 # KEEP-OUTS
-# No standard cell within the halo of a macro, and soft blockages present
-# over the channels.
+# No standard cell within the halo of a macro.
 set halo [expr {round(8.0 * $dbu)}]
 set intruders 0
 foreach inst [$block getInsts] {
@@ -115,18 +114,152 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set soft 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    incr soft
-  }
-}
 if {$intruders} {
   fail "$intruders cells inside an 8 um macro halo"
-} elseif {$soft < 8} {
-  fail "only $soft soft blockages over the channels"
 } else {
-  pass "no cell inside a macro halo, $soft soft blockages"
+  pass "no cell inside a macro halo"
+}
+
+# STREET MOUTHS
+# Each pair faces its street, the west macro R90 and the east one MXR90, and
+# the nets that leave a street through a mouth may fill at most 80% of the
+# mouth's Metal2 and Metal4 tracks after the global router's adjustments,
+# which are read from the global route stage. A net leaves through the
+# mouth nearer its outside pins.
+set adjust(Metal2) ""
+set adjust(Metal4) ""
+set stream [open flow/groute.tcl]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^set_global_routing_layer_adjustment (\S+) ([0-9.]+)} $line -> layers value]} {
+    foreach layer {Metal2 Metal4} {
+      if {[regexp {^Metal(\d)(?:-Metal(\d))?$} $layers -> low high]} {
+        set high [expr {$high eq "" ? $low : $high}]
+        set level [string index $layer end]
+        if {$level >= $low && $level <= $high} {
+          set adjust($layer) $value
+        }
+      }
+    }
+  }
+}
+close $stream
+if {$adjust(Metal2) eq "" || $adjust(Metal4) eq ""} {
+  fail "no Metal2 or Metal4 layer adjustment found in flow/groute.tcl"
+  set adjust(Metal2) 1.0
+  set adjust(Metal4) 1.0
+}
+set pitch [expr {round(0.48 * $dbu)}]
+set tracks_per_dbu [expr {(2.0 - $adjust(Metal2) - $adjust(Metal4)) / $pitch}]
+
+set streets {}
+foreach west $macros {
+  if {[$west getOrient] ne "R90"} {
+    continue
+  }
+  set west_box [$west getBBox]
+  set east ""
+  foreach candidate $macros {
+    set box [$candidate getBBox]
+    if {[$candidate getOrient] eq "MXR90" && [$box yMin] == [$west_box yMin] && [$box xMin] >= [$west_box xMax]
+        && ($east eq "" || [$box xMin] < [[$east getBBox] xMin])} {
+      set east $candidate
+    }
+  }
+  if {$east eq ""} {
+    fail "[$west getName] faces no MXR90 macro across a street"
+    continue
+  }
+  set owner [lindex [split [$west getName] /] 0]
+  set partner [string range $owner 0 end-1][expr {[string index $owner end] + 1}]
+  if {[lindex [split [$east getName] /] 0] ne $partner} {
+    fail "$owner faces [$east getName] across its street, not $partner"
+  }
+  lappend streets [list $west $east [$west_box xMax] [$west_box yMin] [[$east getBBox] xMin] [$west_box yMax]]
+
+}
+if {[llength $streets] != 8} {
+  fail "[llength $streets] streets found, expected 8"
+}
+
+# Macro pins sit on the macro's own edge, so the street takes them in.
+set reach [expr {round(1.0 * $dbu)}]
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced} {
+  fail "$unplaced instances are not placed, so the street mouths cannot be counted"
+}
+set mouth_faults 0
+foreach street $streets {
+  lassign $street west east x0 y0 x1 y1
+  set mouth(north,$west) 0
+  set mouth(south,$west) 0
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set points {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set box [$iterm getBBox]
+    } else {
+      set box [$inst getBBox]
+    }
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+  }
+  foreach street $streets {
+    lassign $street west east x0 y0 x1 y1
+    set inside 0
+    set north 0
+    set south 0
+    set middle [expr {($y0 + $y1) / 2}]
+    foreach point $points {
+      lassign $point x y
+      if {$x >= $x0 - $reach && $x <= $x1 + $reach && $y >= $y0 && $y <= $y1} {
+        incr inside
+      } elseif {$y >= $middle} {
+        incr north
+      } else {
+        incr south
+      }
+    }
+    if {$inside && $north} {
+      incr mouth(north,$west)
+    }
+    if {$inside && $south} {
+      incr mouth(south,$west)
+    }
+  }
+}
+foreach street $streets {
+  lassign $street west east x0 y0 x1 y1
+  set budget [expr {int(0.8 * ($x1 - $x0) * $tracks_per_dbu)}]
+  set name [lindex [split [$west getName] /] 0]
+  foreach side {south north} {
+    set count $mouth($side,$west)
+    if {$side eq "north" && $count == 0} {
+      continue
+    }
+    set line [format "%s mouth of the %s street (%.1f um): %d nets, budget %d" $side $name [um [expr {$x1 - $x0}]] $count $budget]
+    if {$count > $budget} {
+      fail $line
+      incr mouth_faults
+    } else {
+      puts "     $line"
+    }
+  }
+}
+if {!$mouth_faults && [llength $streets] == 8} {
+  pass "8 streets, each mouth within 80% of its adjusted Metal2 and Metal4 tracks"
 }
 
 # PINS

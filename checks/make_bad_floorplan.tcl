@@ -1,6 +1,7 @@
 # usage: openroad -exit -no_init checks/make_bad_floorplan.tcl (CHECK_DB in, CHECK_BAD_DB out)
-# Writes a copy of a placed database with one macro mirrored about the y axis
-# and one pin moved to the north edge; check_floorplan.tcl must fail on it.
+# Writes a copy of a placed database with one macro mirrored about the y axis,
+# one street narrowed to 25 um and one pin moved to the north edge;
+# check_floorplan.tcl must fail on it.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
@@ -15,6 +16,12 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+set west [[$block findInst u_enc_line0/u_sram] getBBox]
+set east [$block findInst u_enc_line1/u_sram]
+$east setPlacementStatus PLACED
+$east setLocation [expr {[$west xMax] + 25 * [$block getDbUnitsPerMicron]}] [[$east getBBox] yMin]
+$east setPlacementStatus FIRM
 
 set die [$block getDieArea]
 foreach bpin [[$block findBTerm "in_tdata\[0\]"] getBPins] {

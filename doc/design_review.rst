@@ -154,3 +154,47 @@ as ``test=NAME`` of the top-level testbench.
        sets the cost lanes and the intake rate, not a number of passes.
      - ``enc_rate`` runs at C = 4, 8 and 16 against the model (unit
        regression, not committed); every bench run compares each slot's t.
+   * - F1
+     - Later change (the floorplan of turned macros). Sixteen macros in one
+       band leave eight streets of about 111 um, 277 adjusted Metal2 and
+       Metal4 tracks a mouth, while a pair needed about 358 nets through it.
+     - high
+     - The floorplan check counts the nets through every mouth against 80%
+       of its adjusted tracks and fails above it. The BIST background reaches
+       each wrapper as one bit and each wrapper returns a two-bit reduction
+       (1,130 engine nets became 75). Streets are sized from each pair's net
+       count, and the payload and fetch pairs stand out of the band.
+     - ``make check-floorplan`` and ``check-floorplan-bad`` (a street
+       narrowed to 25 um); global route of both variants, runs R4 and R5
+       (``runs/r4_r6_turned_macros.rst``); bench ``test=bist``,
+       ``test=bist_fault``.
+   * - F2
+     - Later change. Turned, each macro's periphery supply lies in a 38.8 um
+       window, which the core's TopMetal1 straps at 100.8 um pitch miss for
+       seven macros, and one array window fell between two VDD straps.
+     - high
+     - TopMetal1 straps are placed from each instance over its periphery and
+       array windows, and the grid stage fails when any ``VDD!``,
+       ``VDDARRAY!`` or ``VSS!`` strip of any macro has no stack.
+     - ``checks/check_grid.tcl`` in the grid stage and ``make
+       check-grid-bad`` (one strap removed: 64 strips reported); sign-off's
+       ir and lvs not yet run on the new grid.
+   * - F3
+     - Later change. Mirrored neighbours (R270 beside R90) interleave their
+       supply strips, and only 7 of 1,867 Metal5 tracks over the band pass
+       clear.
+     - medium
+     - The west macro of a pair is R90 and the east one MXR90, so that every
+       macro's strips share rows. No routing budget counts on Metal5 over
+       the macros.
+     - The floorplan check (every macro R90 or MXR90, the west one of each
+       pair R90); the global route overflow map of runs R4 to R6.
+   * - F4
+     - Later change. With the payload and fetch pairs at the east end of the
+       band, the AXI write pins fell under the coefficient and precinct
+       pairs and the two 128-bit paths crossed below the streets.
+     - medium
+     - Pins are centred below what they serve, and the payload and fetch
+       pairs stand above the AXI write and read pins.
+     - The pin positions in the floorplan report and the pin-order view;
+       global route of runs R5 and R6.

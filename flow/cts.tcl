@@ -50,8 +50,7 @@ foreach macro $macros {
 }
 clock_tree_synthesis -clk_nets macro_clock -wire_unit 20 -distance_between_buffers 100 \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
-join_street_groups
-detailed_placement
+legalize
 
 # A_BIST_CLK sits beside A_CLK and joins its net, so that both pins of a
 # macro always see one clock.
@@ -65,11 +64,15 @@ read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
 # MACRO CLOCK ADVANCE
-# Each macro is delayed by delay cells in front of its two clock pins until
-# it leads the mean register arrival by the advance at the slow corner. The
+# Each macro is delayed by delay cells in front of its two clock pins, but
+# only while it still leads the mean register arrival by more than the
+# advance at the slow corner and by more than the fast one's at the fast
+# corner. The room at the fast corner is scaled by the ratio of the corners'
+# tree delays. The
 # cells go in one round at a time, the largest first, and the arrivals are
 # measured again after each round.
 set advance 1.15
+set advance_fast 0.55
 proc macro_arrival {macro corner} {
   set pin [get_pins [$macro getName]/A_CLK]
   set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -79,9 +82,12 @@ proc macro_arrival {macro corner} {
 set delay_count 0
 for {set round 0} {$round < 6} {incr round} {
   set target [expr {[mean_clock_arrival core_clk slow] - $advance}]
+  set target_fast [expr {[mean_clock_arrival core_clk fast] - $advance_fast}]
+  set ratio [expr {[mean_clock_arrival core_clk slow] / [mean_clock_arrival core_clk fast]}]
   set inserted 0
   foreach macro $macros {
-    set short [expr {$target - [macro_arrival $macro slow]}]
+    set short [expr {min($target - [macro_arrival $macro slow], \
+      $ratio * ($target_fast - [macro_arrival $macro fast]))}]
     if {$short > 0.5} {
       set cell sg13g2_dlygate4sd3_1
     } elseif {$short > 0.15} {
@@ -89,21 +95,21 @@ for {set round 0} {$round < 6} {incr round} {
     } else {
       continue
     }
+    # Into the street that the clock pin faces.
     set box [[$macro findITerm A_CLK] getBBox]
-    set y [expr {[$box yMin] > [[$macro getBBox] yMin] + 1000 ? [$box yMax] + 10000 : [$box yMin] - 12000}]
+    set x [expr {[$box xMin] > [[$macro getBBox] xMin] + 1000 ? [$box xMax] + 10000 : [$box xMin] - 12000}]
     set name macro_clock_delay_$delay_count
     insert_buffer -buffer_cell $cell \
       -load_pins [get_pins [list [$macro getName]/A_CLK [$macro getName]/A_BIST_CLK]] \
       -buffer_name $name -net_name ${name}_net \
-      -location [list [expr {[$box xMin] / 1000.0}] [expr {$y / 1000.0}]]
+      -location [list [expr {$x / 1000.0}] [expr {[$box yMin] / 1000.0}]]
     incr delay_count
     incr inserted
   }
   if {!$inserted} {
     break
   }
-  join_street_groups
-  detailed_placement
+  legalize
   estimate_parasitics -placement
 }
 
@@ -147,8 +153,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 40 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
-join_street_groups
-detailed_placement
+legalize
 check_placement
 global_connect
 write_stage 4_cts

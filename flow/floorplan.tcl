@@ -3,77 +3,16 @@ read_stage 1_synth
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# NETLIST CLEAN-UP
-# ABC's buffers go before sizing the outline; placement repair adds what it needs.
-remove_buffers
-
-# MEASURED AREA
-set cell_area 0.0
-set macro_area 0.0
-set scan_growth 0.0
-set flop_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^sg13g2_(dfrbpq?_[12])$} [$master getName] -> flop]} {
-    set twin [[ord::get_db] findMaster sg13g2_s$flop]
-    set twin_area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
-    set scan_growth [expr {$scan_growth + $twin_area - $area}]
-    incr flop_count
-  }
-}
-
 # OUTLINE
-# Utilization counts cells and macros over the core. The placed cell area is
-# the synthesized area plus the scan flops' growth plus an allowance for
-# placement repair and ties, which added 15% on this netlist.
-set utilization 0.52
-set aspect 1.6
-set repair_allowance 0.15
-set placed_estimate [expr {($cell_area + $scan_growth) * (1.0 + $repair_allowance)}]
-set core_area [expr {($placed_estimate + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {$core_width / $aspect}]
-
+# Frozen at RTL freeze. The utilization that results is reported below.
 set site_width 0.48
 set row_height 3.78
-set line_width 784.48                   ;# both macros
-set line_height 191.34                  ;# 512x64
-set buffer_height 118.78                ;# 256x64
-set column_gap 60.0
-set back_gap 60.0
-set line_street [expr {75 * $row_height}]
-set buffer_street [expr {52 * $row_height}]
-set spine_min 300.0
-set band_min 150.0
-
-# The macro layout sets a floor on the outline. A netlist far below the
-# planned size (a partial RTL) gets an outline grown to fit, at the same aspect.
-set width_min [expr {2 * $line_width + $column_gap + $spine_min + $line_width}]
-set west_height [expr {4 * $line_height + 2 * $line_street + $back_gap + $band_min}]
-set east_height [expr {8 * $buffer_height + 4 * $buffer_street + 3 * $back_gap + $band_min}]
-set height_min [expr {max($west_height, $east_height)}]
-set scale [expr {max(1.0, $width_min / $core_width, $height_min / $core_height)}]
-if {$scale > 1.0} {
-  puts "WARNING: outline grown by [format %.3f $scale] to fit the macro plan"
-}
-set core_width [expr {ceil($core_width * $scale / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height * $scale / $row_height) * $row_height}]
-
-set margin_x [expr {21 * $site_width}]
-set margin_y [expr {2 * $row_height}]
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $margin_x}]
-set die_y1 [expr {$core_y1 + $margin_y}]
-
+set die_x1 3530.40
+set die_y1 2211.30
+set core_x0 [expr {21 * $site_width}]
+set core_y0 [expr {2 * $row_height}]
+set core_x1 [expr {$die_x1 - $core_x0}]
+set core_y1 [expr {$die_y1 - $core_y0}]
 initialize_floorplan -die_area [list 0 0 $die_x1 $die_y1] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site CoreSite
 
@@ -86,75 +25,192 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# MACROS
-# Each pair shares a street: the R0 macro above it faces down, the MX macro
-# below it faces up. Pin edges sit on row boundaries so that every street is
-# a whole number of rows.
 proc snap_row {y} {
   return [expr {$::core_y0 + floor(($y - $::core_y0) / $::row_height + 1e-6) * $::row_height}]
 }
 proc snap_site {x} {
-  return [expr {$::core_x0 + floor(($x - $::core_x0) / $::site_width + 1e-6) * $::site_width}]
+  return [expr {$::core_x0 + round(($x - $::core_x0) / $::site_width) * $::site_width}]
 }
-proc place_sram {name x y orient} {
-  set inst ""
-  foreach candidate [$::block getInsts] {
-    if {[[$candidate getMaster] isBlock] && [string match "${name}/*" [$candidate getName]]} {
-      set inst $candidate
+
+# STREET WIDTHS
+# Every net between a pair and the logic below leaves through the street's
+# mouth on Metal2 or Metal4, because the turned macros block Metal1 to Metal4
+# and Metal3 runs across. A street gets at least the width at which its nets
+# fill 80% of the mouth's tracks after the global router's adjustments
+# (0.65 on Metal2, 0.15 on Metal4, as in the global route stage).
+set mouth_tracks_per_um [expr {(1.0 - 0.65) / 0.48 + (1.0 - 0.15) / 0.48}]
+set mouth_fill 0.80
+proc pair_nets {pair} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set inside 0
+    set outside [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      set owner [lindex [split [[$iterm getInst] getName] /] 0]
+      if {$owner in $pair} {
+        incr inside
+      } else {
+        incr outside
+      }
+    }
+    if {$inside && $outside} {
+      incr count
     }
   }
-  if {$inst eq ""} {
-    error "no macro found under $name"
+  return $count
+}
+
+# MACRO PLAN
+# All pairs are turned so that each macro is 784.48 um tall with its pin edge
+# upright. The west macro of a pair is R90 (pins east) and the east one MXR90
+# (pins west), so that they face each other across the street and every
+# macro keeps its supply strips on the same rows. The band variant puts all
+# eight pairs in one band along the north edge; the split variant keeps the
+# payload and fetch pairs out of it, standing above the AXI pins with their
+# streets open at both ends.
+set variant [expr {[info exists ::env(FLOORPLAN_VARIANT)] ? $::env(FLOORPLAN_VARIANT) : "split"}]
+set macro_long 784.48
+set pair_channel 10.08
+# Placement adds buffers, ties and scan links to the nets through a mouth.
+# On run R6 the payload pair's south mouth carried 418 nets against the
+# netlist's 294, so a low street is sized for half as many again.
+set low_growth 1.5
+set low_bottom [expr {$core_y0 + 40 * $row_height}]
+switch $variant {
+  band {
+    set band {{u_enc_line0 u_enc_line1} {u_enc_line2 u_enc_line3} {u_dec_line0 u_dec_line1} {u_dec_line2 u_dec_line3}
+      {u_enc_prec0 u_enc_prec1} {u_enc_pay0 u_enc_pay1} {u_dec_fetch0 u_dec_fetch1} {u_dec_coef0 u_dec_coef1}}
+    set low {}
   }
-  set x [expr {round($x * $::dbu)}]
-  set y [expr {round($y * $::dbu)}]
+  split {
+    set band {{u_enc_line0 u_enc_line1} {u_enc_line2 u_enc_line3} {u_dec_line0 u_dec_line1} {u_dec_line2 u_dec_line3}
+      {u_enc_prec0 u_enc_prec1} {u_dec_coef0 u_dec_coef1}}
+    set low {{u_enc_pay0 u_enc_pay1} {u_dec_fetch0 u_dec_fetch1}}
+  }
+  default {
+    error "unknown FLOORPLAN_VARIANT $variant"
+  }
+}
+
+# FROZEN MACRO PLAN
+# The split variant's macros stand where the sizing below put them on the
+# netlist of run R7. The pins and the supply taps are placed from them and
+# must not move again, so a netlist change no longer shifts them, and the
+# floorplan check holds every mouth to its budget after placement.
+if {$variant eq "split"} {
+  array set frozen_x {
+    u_enc_line0 10.08    u_enc_line1 418.08
+    u_enc_line2 619.68   u_enc_line3 1023.84
+    u_dec_line0 1225.44  u_dec_line1 1673.76
+    u_dec_line2 1875.36  u_dec_line3 2323.68
+    u_enc_prec0 2525.28  u_enc_prec1 2899.20
+    u_dec_coef0 3027.84  u_dec_coef1 3401.54
+    u_enc_pay0 2600.16   u_enc_pay1 2939.52
+    u_dec_fetch0 3068.16 u_dec_fetch1 3401.54
+  }
+}
+
+proc macro_of {name} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "${name}/*" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no macro found under $name"
+}
+proc macro_width {name} {
+  set master [[macro_of $name] getMaster]
+  return [expr {[$master getHeight] / double($::dbu)}]
+}
+proc place_sram {name x y orient} {
+  set inst [macro_of $name]
   $inst setOrient $orient
-  $inst setLocation $x $y
-  set box [$inst getBBox]
-  $inst setLocation [expr {2 * $x - [$box xMin]}] [expr {2 * $y - [$box yMin]}]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus FIRM
-  set ::macro_box($name) [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] \
-    [expr {[$box getDX] / double($::dbu)}] [expr {[$box getDY] / double($::dbu)}]]
-  puts [format "macro %-14s %-32s %-3s at %9.3f %9.3f" $name [[$inst getMaster] getName] $orient \
-    [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+  set box [$inst getBBox]
+  set ::macro_box($name) [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}] \
+    [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
+  puts [format "macro %-14s %-32s %-5s at %9.3f %9.3f" $name [[$inst getMaster] getName] $orient $x $y]
 }
 
-# West tier: decoder pairs at the north edge, encoder pairs below them.
-set column_a $core_x0
-set column_b [expr {$core_x0 + ceil(($line_width + $column_gap) / $site_width) * $site_width}]
-set west_x1 [expr {$column_b + $line_width}]
-
-set dec_pin [snap_row [expr {$core_y1 - $line_height}]]
-set dec_lower [expr {$dec_pin - $line_street - $line_height}]
-set enc_pin [snap_row [expr {$dec_lower - $back_gap - $line_height}]]
-set enc_lower [expr {$enc_pin - $line_street - $line_height}]
-
-place_sram u_dec_line0 $column_a $dec_pin R0
-place_sram u_dec_line1 $column_b $dec_pin R0
-place_sram u_dec_line2 $column_a $dec_lower MX
-place_sram u_dec_line3 $column_b $dec_lower MX
-place_sram u_enc_line0 $column_a $enc_pin R0
-place_sram u_enc_line1 $column_b $enc_pin R0
-place_sram u_enc_line2 $column_a $enc_lower MX
-place_sram u_enc_line3 $column_b $enc_lower MX
-
-# East column, top to bottom: coefficient, precinct, fetch, payload.
-set east_x [snap_site [expr {$core_x1 - $line_width}]]
-set top $core_y1
-set east_pairs {{u_dec_coef0 u_dec_coef1} {u_enc_prec0 u_enc_prec1} {u_dec_fetch0 u_dec_fetch1} {u_enc_pay0 u_enc_pay1}}
-foreach pair $east_pairs {
-  set pin [snap_row [expr {$top - $buffer_height}]]
-  set lower [expr {$pin - $buffer_street - $buffer_height}]
-  place_sram [lindex $pair 0] $east_x $pin R0
-  place_sram [lindex $pair 1] $east_x $lower MX
-  set top [expr {$lower - $back_gap}]
+# Band streets share what the macros and channels leave, each given at
+# least its mouth budget where the width allows.
+set report_streets {}
+set macro_sum 0.0
+set need_sum 0.0
+foreach pair $band {
+  lassign $pair west east
+  set macro_sum [expr {$macro_sum + [macro_width $west] + [macro_width $east]}]
+  set nets($west) [pair_nets $pair]
+  set need($west) [expr {$nets($west) / $mouth_fill / $mouth_tracks_per_um}]
+  set need_sum [expr {$need_sum + $need($west)}]
 }
-set east_band_top [expr {$top + $back_gap}]
-set west_band_top $enc_lower
+set street_sum [expr {$core_x1 - $core_x0 - $macro_sum - ([llength $band] - 1) * $pair_channel}]
+set spare [expr {$street_sum - $need_sum}]
+set band_y [snap_row [expr {$core_y1 - $macro_long}]]
+set x $core_x0
+set index 0
+foreach pair $band {
+  lassign $pair west east
+  if {$spare >= 0} {
+    set street [expr {$need($west) + $spare / [llength $band]}]
+  } else {
+    set street [expr {$need($west) * $street_sum / $need_sum}]
+  }
+  incr index
+  set west_x [snap_site $x]
+  set east_x [snap_site [expr {$west_x + [macro_width $west] + $street}]]
+  if {$index == [llength $band]} {
+    set east_x [expr {$core_x1 - [macro_width $east]}]
+  }
+  if {[info exists frozen_x($west)]} {
+    set west_x $frozen_x($west)
+    set east_x $frozen_x($east)
+  }
+  place_sram $west $west_x $band_y R90
+  place_sram $east $east_x $band_y MXR90
+  set street_x0 [expr {$west_x + [macro_width $west]}]
+  lappend report_streets [list $west $east $street_x0 $east_x $nets($west)]
+  set x [expr {$east_x + [macro_width $east] + $pair_channel}]
+}
+set band_bottom $band_y
+
+# The low pairs stand side by side against the east edge of the core, with
+# the band's channel between them and their bottoms 40 rows above the pins.
+# With a strip of logic east of them, run R5 put units on both sides, whose
+# nets then crossed the macros on Metal5 alone.
+set low_width [expr {([llength $low] - 1) * $pair_channel}]
+foreach pair $low {
+  lassign $pair west east
+  set nets($west) [pair_nets [list $west $east]]
+  set low_street_width($west) [expr {$nets($west) * $low_growth / $mouth_fill / $mouth_tracks_per_um}]
+  set low_width [expr {$low_width + [macro_width $west] + $low_street_width($west) + [macro_width $east]}]
+}
+set x [expr {$core_x1 - $low_width}]
+foreach pair $low {
+  lassign $pair west east
+  set west_x [snap_site $x]
+  set east_x [snap_site [expr {$west_x + [macro_width $west] + $low_street_width($west)}]]
+  if {$pair eq [lindex $low end]} {
+    set east_x [expr {$core_x1 - [macro_width $east]}]
+  }
+  if {[info exists frozen_x($west)]} {
+    set west_x $frozen_x($west)
+    set east_x $frozen_x($east)
+  }
+  set y [snap_row $low_bottom]
+  place_sram $west $west_x $y R90
+  place_sram $east $east_x $y MXR90
+  lappend report_streets [list $west $east [expr {$west_x + [macro_width $west]}] $east_x $nets($west)]
+  set x [expr {$east_x + [macro_width $east] + $pair_channel}]
+}
 
 # KEEP-OUTS
-# A hard halo round every macro, and soft blockages over the channels between
-# macros and their mouths, so that the placer leaves them to the router.
+# A hard halo round every macro. The channels between pairs are narrower
+# than two halos, so they get no rows.
 set halo 8.0
 proc blockage {x0 y0 x1 y1 soft} {
   set b [odb::dbBlockage_create $::block [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
@@ -165,29 +221,18 @@ proc blockage {x0 y0 x1 y1 soft} {
   return $b
 }
 foreach name [array names macro_box] {
-  lassign $macro_box($name) x y w h
-  blockage [expr {max($core_x0, $x - $halo)}] [expr {max($core_y0, $y - $halo)}] \
-    [expr {min($core_x1, $x + $w + $halo)}] [expr {min($core_y1, $y + $h + $halo)}] 0
+  lassign $macro_box($name) x0 y0 x1 y1
+  blockage [expr {max($core_x0, $x0 - $halo)}] [expr {max($core_y0, $y0 - $halo)}] \
+    [expr {min($core_x1, $x1 + $halo)}] [expr {min($core_y1, $y1 + $halo)}] 0
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-set mouth 20.0
-set column_a_x1 [expr {$column_a + $line_width}]
-foreach name {u_dec_line0 u_dec_line2 u_enc_line0 u_enc_line2} {
-  lassign $macro_box($name) x y w h
-  blockage [expr {$column_a_x1 + $halo}] $y [expr {$column_b - $halo}] [expr {$y + $h}] 1
-}
-blockage $core_x0 [expr {$dec_lower - $back_gap + $halo}] [expr {$west_x1 + $mouth}] [expr {$dec_lower - $halo}] 1
-foreach upper {u_dec_coef1 u_enc_prec1 u_dec_fetch1} {
-  lassign $macro_box($upper) x y w h
-  blockage [expr {$east_x - $mouth}] [expr {$y - $back_gap + $halo}] $core_x1 [expr {$y - $halo}] 1
-}
-
 # PINS
-# Every pin is on the south edge in the order of the pin order file. Pins
-# alternate between Metal2 and Metal4 at 2.4 um, so each layer has 4.8 um.
-# The streams start at the west end, the AXI ports below the spine, and the
-# clocks keep a three-slot gap on either side.
+# Every pin is on the south edge in the order of the pin order file, each
+# group centred below the street or logic that it serves where its
+# neighbours leave room. Pins alternate between Metal2 and Metal4 at 2.4 um,
+# so each layer has 4.8 um, and the clocks keep a three-slot gap on either
+# side.
 set pitch 2.4
 set group_gap 4
 set clock_gap 3
@@ -220,6 +265,15 @@ if {[lsort $ordered] ne [lsort $ports]} {
   error "pin order file and the netlist's ports differ"
 }
 
+proc street_centre {west} {
+  foreach street $::report_streets {
+    lassign $street name east x0 x1
+    if {$name eq $west} {
+      return [expr {($x0 + $x1) / 2.0}]
+    }
+  }
+  error "no street for $west"
+}
 proc slots_for {names} {
   set slots 0
   foreach name $names {
@@ -227,20 +281,35 @@ proc slots_for {names} {
   }
   return $slots
 }
-set late_slots 0
-foreach names [lrange $groups 2 end] {
-  incr late_slots [expr {[slots_for $names] + $group_gap}]
+
+# Input stream below the first encoder line pair, output stream between the
+# decoder line pairs, AXI write and read below the payload and fetch
+# streets, register port and core controls packed east of them.
+set anchors [list [street_centre u_enc_line0] \
+  [expr {([street_centre u_dec_line0] + [street_centre u_dec_line2]) / 2.0}] \
+  [street_centre u_enc_pay0] [street_centre u_dec_fetch0] 0.0 0.0]
+set starts {}
+set previous_end [expr {$core_x0 + 10 * $pitch}]
+foreach names $groups anchor $anchors {
+  set width [expr {[slots_for $names] * $pitch}]
+  set start [expr {max($anchor - $width / 2.0, $previous_end + $group_gap * $pitch)}]
+  lappend starts $start
+  set previous_end [expr {$start + $width}]
 }
-set spine_x0 [expr {$west_x1 + $halo}]
-set late_start [expr {min($spine_x0, $core_x1 - $late_slots * $pitch)}]
+set limit [expr {$core_x1 - 10 * $pitch}]
+for {set index [expr {[llength $groups] - 1}]} {$index >= 0} {incr index -1} {
+  set width [expr {[slots_for [lindex $groups $index]] * $pitch}]
+  set start [expr {min([lindex $starts $index], $limit - $width)}]
+  lset starts $index $start
+  set limit [expr {$start - $group_gap * $pitch}]
+}
+if {[lindex $starts 0] < $core_x0} {
+  error "pins do not fit on the south edge"
+}
 
 set slot 0
-set x [expr {$core_x0 + 10 * $pitch}]
-set index 0
-foreach names $groups {
-  if {$index == 2} {
-    set x [expr {max($x, $late_start)}]
-  }
+foreach names $groups start $starts {
+  set x [expr {round($start / 0.01) * 0.01}]
   foreach name $names {
     set clock [expr {$name in {core_clk reg_clk}}]
     if {$clock} {
@@ -255,25 +324,36 @@ foreach names $groups {
     set x [expr {$x + $pitch}]
     incr slot
   }
-  set x [expr {$x + $group_gap * $pitch}]
-  incr index
-}
-if {$x > $core_x1} {
-  error "pins run past the core's east edge at [format %.1f $x] um"
 }
 
 # REPORT
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set report [open $build/reports/2_floorplan.txt w]
+puts $report [format "variant         %s" $variant]
 puts $report [format "die_um          %.2f x %.2f" $die_x1 $die_y1]
-puts $report [format "core_um         %.2f x %.2f" $core_width $core_height]
+puts $report [format "core_um         %.2f x %.2f" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 puts $report [format "cell_area_um2   %.0f" $cell_area]
-puts $report [format "flops           %d" $flop_count]
-puts $report [format "scan_growth_um2 %.0f" $scan_growth]
 puts $report [format "macro_area_um2  %.0f" $macro_area]
-puts $report [format "outline_scale   %.3f" $scale]
-puts $report [format "planned_util    %.3f" [expr {($placed_estimate + $macro_area) / ($core_width * $core_height)}]]
-puts $report [format "west_band_um    %.1f" [expr {$west_band_top - $core_y0}]]
-puts $report [format "east_band_um    %.1f" [expr {$east_band_top - $core_y0}]]
+puts $report [format "utilization     %.3f (synthesized cells and macros over the core)" \
+  [expr {($cell_area + $macro_area) / $core_area}]]
+puts $report [format "band_bottom_um  %.2f" $band_bottom]
+puts $report "street          west_macro     east_macro     x0_um     x1_um  width_um  nets  budget"
+foreach street $report_streets {
+  lassign $street west east x0 x1 count
+  set budget [expr {int($mouth_fill * ($x1 - $x0) * $mouth_tracks_per_um)}]
+  puts $report [format "street          %-14s %-14s %8.2f %8.2f %8.2f %5d %6d" $west $east $x0 $x1 [expr {$x1 - $x0}] $count $budget]
+}
 close $report
 
 source flow/report.tcl

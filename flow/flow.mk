@@ -22,7 +22,7 @@ FLOW_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # SYNTHESIS
 synth:
 	$(STAGE) $(FLOW_BUILD)/1_synth.sha256 $(FLOW_BUILD)/1_synth.odb \
-	  $(RTL_FILES) flow/config.mk flow/synth.sh flow/synth_registers.tcl flow/synth.sdc flow/unit_cells.tcl $(SRAM_VIEWS) -- \
+	  $(RTL_FILES) flow/config.mk flow/synth.sh flow/synth_buffers.tcl flow/synth_registers.tcl flow/synth.sdc flow/unit_cells.tcl $(SRAM_VIEWS) -- \
 	  flow/synth.sh $(FLOW_BUILD) $(ORFS_WORK) "$(abspath $(RTL_FILES))" "$(FLOW_DONT_USE)"
 
 # FLOORPLAN, SCAN FLOPS, GRID, PLACEMENT
@@ -41,7 +41,7 @@ scan: floorplan
 
 power: scan
 	$(STAGE) $(FLOW_BUILD)/2_power.sha256 $(FLOW_BUILD)/2_power.odb \
-	  $(FLOW_BUILD)/2_scan.sha256 flow/setup.tcl flow/power.tcl $(SDC_FILES) -- \
+	  $(FLOW_BUILD)/2_scan.sha256 flow/setup.tcl flow/power.tcl checks/check_grid.tcl $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/2_power.log flow/power.tcl
 
@@ -53,8 +53,9 @@ place: power
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/3_place.log flow/place.tcl
 
 # FLOORPLAN CHECK AND PICTURE
-# check-floorplan-bad feeds the check a copy with a mirrored macro and a pin
-# on the north edge, and passes only when the check fails on both.
+# check-floorplan-bad feeds the check a copy with a mirrored macro, a narrowed
+# street and a pin on the north edge, and passes only when the check fails on
+# each.
 CHECK := openroad -exit -no_init -threads $(THREADS) checks/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-bad picture
@@ -67,8 +68,24 @@ check-floorplan-bad: place
 	  openroad -exit -no_init checks/make_bad_floorplan.tcl
 	CHECK_DB=$(FLOW_BUILD)/bad_floorplan.odb $(CHECK) > $(FLOW_BUILD)/reports/bad_floorplan.txt || true
 	grep -q "u_enc_prec1/.* is oriented MY" $(FLOW_BUILD)/reports/bad_floorplan.txt
+	grep -q "FAIL south mouth of the u_enc_line0 street" $(FLOW_BUILD)/reports/bad_floorplan.txt
 	grep -q "in_tdata\[0\] is not on the south edge" $(FLOW_BUILD)/reports/bad_floorplan.txt
 	grep -q "FLOORPLAN CHECK FAILED" $(FLOW_BUILD)/reports/bad_floorplan.txt
+
+# GRID CHECK
+# The grid stage runs the same check on its own block and stops on a fault.
+.PHONY: check-grid check-grid-bad
+
+check-grid: power
+	CHECK_DB=$(FLOW_BUILD)/2_power.odb openroad -exit -no_init checks/check_grid.tcl
+
+check-grid-bad: power
+	CHECK_DB=$(FLOW_BUILD)/2_power.odb CHECK_BAD_DB=$(FLOW_BUILD)/bad_grid.odb \
+	  openroad -exit -no_init checks/make_bad_grid.tcl
+	! CHECK_DB=$(FLOW_BUILD)/bad_grid.odb openroad -exit -no_init checks/check_grid.tcl \
+	  > $(FLOW_BUILD)/reports/bad_grid.txt
+	grep -q "without a stack: u_enc_pay0/u_sram,VDD! " $(FLOW_BUILD)/reports/bad_grid.txt
+	grep -q "GRID CHECK FAILED" $(FLOW_BUILD)/reports/bad_grid.txt
 
 picture: place
 	PICTURE_DB=$(FLOW_BUILD)/3_place.odb PICTURE_RECTS=$(FLOW_BUILD)/3_place.rects \

@@ -2,54 +2,150 @@ source flow/setup.tcl
 read_stage 2_power
 set block [ord::get_db_block]
 
-# EAST STREETS
-# An east street holds only the cells of its own two wrappers. Units that
-# use two pairs otherwise settle in the street between them and wire straight
-# over a macro, where Metal2 to Metal4 are blocked, and run R1 overflowed
-# there. The street spans the pair's full width between the halos.
+# STREETS
+# A street holds only the cells of its own two wrappers. Units that use two
+# pairs otherwise settle in a street and wire straight over a macro, where
+# Metal2 to Metal4 are blocked, and run R1 overflowed there. The street runs
+# the macros' full height between their halos.
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {8 * $dbu}]
 set streets {}
-foreach pair {{u_dec_coef0 u_dec_coef1} {u_enc_prec0 u_enc_prec1} {u_dec_fetch0 u_dec_fetch1} {u_enc_pay0 u_enc_pay1}} {
-  lassign $pair upper lower
-  set upper_box [[$block findInst $upper/u_sram] getBBox]
-  set lower_box [[$block findInst $lower/u_sram] getBBox]
-  set box [list [$upper_box xMin] [expr {[$lower_box yMax] + $halo}] \
-    [[$block getCoreArea] xMax] [expr {[$upper_box yMin] - $halo}]]
+foreach pair {{u_enc_line0 u_enc_line1} {u_enc_line2 u_enc_line3} {u_dec_line0 u_dec_line1} {u_dec_line2 u_dec_line3}
+    {u_enc_prec0 u_enc_prec1} {u_enc_pay0 u_enc_pay1} {u_dec_fetch0 u_dec_fetch1} {u_dec_coef0 u_dec_coef1}} {
+  lassign $pair west east
+  set west_box [[$block findInst $west/u_sram] getBBox]
+  set east_box [[$block findInst $east/u_sram] getBBox]
+  set box [list [expr {[$west_box xMax] + $halo}] [$west_box yMin] \
+    [expr {[$east_box xMin] - $halo}] [$west_box yMax]]
   set members {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && ([string match $upper/* [$inst getName]] \
-          || [string match $lower/* [$inst getName]])} {
+    if {![[$inst getMaster] isBlock] && ([string match $west/* [$inst getName]] \
+          || [string match $east/* [$inst getName]])} {
       lappend members $inst
     }
   }
-  lappend streets [list $upper $box $members]
+  lappend streets [list $west $box $members $pair]
 }
+
+# WRAPPER SEEDS
+# Each wrapper cell starts beside the macro pin that it serves, 10 um into
+# the street, and is held there while the rest is placed. Left free, the
+# placer pulled most of them out of the streets toward the logic they feed,
+# and the legalizer could not bring them back. A cell with no macro pin of
+# its own (the BIST read reductions, the guard) then starts at the mean of
+# its seeded neighbours, in three sweeps.
+proc seed_position {inst pair} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set macro [$other getInst]
+      if {[[$macro getMaster] isBlock] && [lindex [split [$macro getName] /] 0] in $pair} {
+        return [list $macro [$other getBBox]]
+      }
+    }
+  }
+  return ""
+}
+proc neighbour_mean {inst} {
+  set xs 0.0
+  set ys 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 20} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {[info exists ::seeded($neighbour)]} {
+        set xs [expr {$xs + [lindex [$neighbour getLocation] 0]}]
+        set ys [expr {$ys + [lindex [$neighbour getLocation] 1]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? [list [expr {round($xs / $count)}] [expr {round($ys / $count)}]] : ""}]
+}
+array set seeded {}
+set unseeded {}
+foreach street $streets {
+  lassign $street name box members pair
+  foreach inst $members {
+    set seed [seed_position $inst $pair]
+    if {$seed eq ""} {
+      lappend unseeded [list $inst $pair]
+      continue
+    }
+    lassign $seed macro pin
+    set width [[$inst getMaster] getWidth]
+    if {[$macro getOrient] eq "R90"} {
+      set x [expr {[[$macro getBBox] xMax] + 10 * $dbu}]
+    } else {
+      set x [expr {[[$macro getBBox] xMin] - 10 * $dbu - $width}]
+    }
+    $inst setLocation $x [$pin yMin]
+    set seeded($inst) 1
+  }
+}
+for {set sweep 0} {$sweep < 3} {incr sweep} {
+  set left {}
+  foreach entry $unseeded {
+    lassign $entry inst pair
+    set mean [neighbour_mean $inst]
+    if {$mean eq ""} {
+      lappend left $entry
+    } else {
+      $inst setLocation {*}$mean
+      set seeded($inst) 1
+    }
+  }
+  set unseeded $left
+}
+foreach entry $unseeded {
+  lassign $entry inst pair
+  set macro [$block findInst [lindex $pair 0]/u_sram]
+  set pin [[$macro findITerm A_CLK] getBBox]
+  $inst setLocation [expr {[$pin xMax] + 10 * $dbu}] [$pin yMin]
+}
+foreach street $streets {
+  foreach inst [lindex $street 2] {
+    $inst setPlacementStatus FIRM
+  }
+}
+puts "wrapper cells seeded: [array size seeded] by their pins and neighbours, [llength $unseeded] at the clock pin"
 
 # GLOBAL PLACEMENT
 # Not timing driven: with scan flops present that mode fails on IHP. The
-# placer diverges (GPL-0304) with the streets as regions, so it runs twice.
-# The first pass places every cell, and the wrappers' cells are then held
-# where they fell. The second runs with the streets blocked, and the streets
-# become exclusive regions only afterwards, for the legalizer.
-global_placement -density 0.60
+# placer diverges (GPL-0304) with the streets as regions, so the streets are
+# blocked while it runs and become exclusive regions only afterwards, for
+# the legalizer. The target density is 0.50: at 0.60, run R5 packed the
+# logic against the band and the low pairs and left the south-west empty.
 set blockages {}
 foreach street $streets {
   lassign $street name box members
-  foreach inst $members {
-    $inst setPlacementStatus FIRM
-  }
   lappend blockages [odb::dbBlockage_create $block {*}$box]
 }
-global_placement -density 0.60
+global_placement -density 0.50
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
+# Region boxes are cut in to whole sites and rows, which the legalizer needs.
+set core [$block getCoreArea]
+set site [expr {round(0.48 * $dbu)}]
+set row [expr {round(3.78 * $dbu)}]
 foreach street $streets {
   lassign $street name box members
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {[$core xMin] + int(ceil(double($x0 - [$core xMin]) / $site)) * $site}]
+  set x1 [expr {[$core xMin] + int(floor(double($x1 - [$core xMin]) / $site)) * $site}]
+  set y0 [expr {[$core yMin] + int(ceil(double($y0 - [$core yMin]) / $row)) * $row}]
+  set y1 [expr {[$core yMin] + int(floor(double($y1 - [$core yMin]) / $row)) * $row}]
   set region [odb::dbRegion_create $block street_$name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}$box
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region street_$name]
   foreach inst $members {
     $inst setPlacementStatus PLACED
@@ -86,14 +182,12 @@ write_stage 3_3_scan
 # Setup repair in func mode mends the worst paths that the buffer trees
 # left, then the placement is legalized again. The 50 ps margin and the
 # longer pass limit took the wide write-data select from -0.44 to -0.29 ns.
-join_street_groups
-detailed_placement
+legalize
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 40 -setup_margin 0.05
-join_street_groups
-detailed_placement
+legalize
 optimize_mirroring
 check_placement
 global_connect

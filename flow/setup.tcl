@@ -29,8 +29,8 @@ proc write_stage {name} {
   puts "saved $::build/$name.odb"
 }
 
-# EAST STREET GROUPS
-# Cells that a later step adds inside an east street (buffers, ties, clock
+# STREET GROUPS
+# Cells that a later step adds inside a street (buffers, ties, clock
 # cells, spares, decap) join that street's group before legalization, so
 # that the exclusive region does not push them out.
 proc join_street_groups {} {
@@ -63,4 +63,13 @@ proc join_street_groups {} {
     }
   }
   puts "street groups: $joined cells joined"
+}
+
+# LEGALIZATION
+# Buffers that repair drops on a wire over the band must travel past a
+# 784 um macro to the nearest free row, further than the legalizer's default
+# reach of 100 rows, so the reach is 800 um both ways.
+proc legalize {} {
+  join_street_groups
+  detailed_placement -max_displacement {800 800}
 }

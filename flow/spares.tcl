@@ -173,8 +173,7 @@ global_connect
 foreach inst $untouchable {
   $inst setDoNotTouch 1
 }
-join_street_groups
-detailed_placement
+legalize
 check_placement
 write_stage 4_1_spares
 

@@ -14,5 +14,6 @@ cp "$results/1_2_yosys.v" "$build/1_synth.v"
 cp "$work/reports/ihp-sg13g2/bixbyite_wfs/base/synth_stat.txt" "$build/reports/1_synth_stat.txt"
 cp "$work/logs/ihp-sg13g2/bixbyite_wfs/base/"*.log "$build/logs/"
 cp "$results/1_synth.odb" "$build/1_synth.odb"
+FLOW_BUILD="$build" FLOW_DONT_USE="$4" openroad -exit -no_init -log "$build/logs/1_3_buffers.log" flow/synth_buffers.tcl
 UNIT_DB="$build/1_synth.odb" UNIT_REPORT="$build/reports/1_synth_units.txt" \
   openroad -exit -no_init flow/unit_cells.tcl

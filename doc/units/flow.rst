@@ -221,87 +221,94 @@ synthesis gave 81,328 cells.
 Floorplan
 ---------
 
-The outline follows from 52% utilization, counted as standard cells plus
-macros over the core, at 1.6:1. The cell area is the synthesized area without
-ABC's buffers, plus the growth of every flop into its scan twin, plus 15% for
-repair, tie cells and buffer trees, which is what placement added on this
-netlist. The macro plan also sets a floor on the outline (two
-512x64 columns with a 60 um gap, a 300 um spine and the 256x64 column across,
-and the macro stacks with their streets and a south band), so a netlist far
-below the planned size gets an outline grown to fit at the same aspect.
+The outline is fixed at RTL freeze: die 3,530.40 x 2,211.30 um, core
+3,510.24 x 2,196.18 um. ``flow/floorplan.tcl`` holds these as numbers and
+reports the utilization that results, so the outline no longer follows the
+netlist's area.
 
-Macros are found by query (a block master under the wrapper instance of that
-name) and placed as follows, all flush with the core edges:
+Every macro is turned, so that it stands 784.48 um tall with its pin edge
+upright. The two macros of a pair face each other across a street: the west
+one is R90 (pins east) and the east one MXR90 (pins west). Both orientations
+keep the macro's supply strips on the same rows, so neighbouring macros share
+them. Macros are found by query (a block master under the wrapper instance of
+that name).
 
-* West tier, two columns: ``u_dec_line0``/``u_dec_line1`` (R0) at the north
-  edge, the decoder street of 75 rows (284 um), ``u_dec_line2``/``u_dec_line3``
-  (MX), a 60 um channel, ``u_enc_line0``/``u_enc_line1`` (R0), the encoder
-  street of 75 rows, ``u_enc_line2``/``u_enc_line3`` (MX). The south band
-  below them holds the stream interfaces.
-* East column, north to south: the coefficient, precinct, fetch and payload
-  pairs, each an R0 macro over a street of 52 rows (197 um) over an MX
-  macro, with 60 um channels between pairs. The spine between the tiers is
-  left to the rate loop, packer and unpacker.
+Two variants are built by ``FLOORPLAN_VARIANT``:
 
-The pin edge of every macro (the bottom edge of the unflipped macro) faces its
-street, and each pin edge sits on a row boundary, so that every street is a
-whole number of rows. Only R0 and MX are used, so the macros' Metal4 supply
-pins always run upright under the Metal5 straps.
+* ``band``: all eight pairs in one band along the north edge, in the order
+  encoder lines A and B, decoder lines A and B, precinct, payload, fetch,
+  coefficient.
+* ``split`` (the default): the payload and fetch pairs leave the band and
+  stand side by side against the east edge of the core, 40 rows above the
+  pins, their streets open at both ends. The band keeps the other six pairs.
 
-Keep-outs:
+The macros block Metal1 to Metal4, and Metal3 and Metal5 run across, so
+every net between a pair and the logic leaves through a street's mouth on
+Metal2 or Metal4. A street is sized from a count of the nets that cross
+between its wrappers and the rest, at 80% of the mouth's tracks after the
+global router's adjustments (0.65 on Metal2, 0.15 on Metal4, so 2.5 tracks
+a micron). In the band, what the macros and 10 um channels leave is shared
+out above that minimum, or cut in proportion where it does not reach it. A
+low pair's street is sized for half as many nets again as the netlist
+gives, because placement adds buffers, ties and scan links to the nets
+through a mouth (run R6: 418 nets through the payload pair's south mouth
+against the netlist's 294).
 
-* an 8 um hard halo round every macro (placement blockage and cut rows)
-* soft blockages over the gap between the west columns beside each macro,
-  over the 60 um channel between the west pairs and over the channels between
-  the east pairs, each reaching 20 um into the spine at its mouth
-
+Keep-outs are an 8 um hard halo round every macro, with the rows cut there.
+The channels between pairs are narrower than two halos, so they hold no rows.
 Tracks on Metal1 to Metal5 are laid on the cells' grid, 0.48 um in x and
-0.42 um in y. Signals route on Metal2 to Metal5; Metal1 carries the rails and
-the cells' pins.
+0.42 um in y. Signals route on Metal2 to Metal5.
 
 Pins
 ----
 
 Every pin is on the south edge, in the order of ``flow/pin_order.txt``: input
 stream, output stream, AXI write, AXI read, register port, then core clock,
-reset and test, bits ascending. The file is the interface table's order and
-is what the integration notes publish. The streams start at the west end of
-the core; the AXI ports, register port and test pins start below the spine.
-Pins are 2.4 um apart and alternate between Metal2 and Metal4, so each layer
-has a pitch of 4.8 um. The two clock pins sit on Metal4 with three free slots
-on either side, and each reset pin follows its clock.
+reset and test, bits ascending. Each group is centred below what it serves
+where its neighbours leave room: the input stream below the first encoder
+street, the output stream between the decoder streets, AXI write and read
+below the payload and fetch streets, and the register port and core pins
+packed east of them. Pins are 2.4 um apart and alternate between Metal2 and
+Metal4. The two clock pins sit on Metal4 with three free slots on either
+side. ``make views`` writes each pin's position to the pin-order view.
 
 Power grid
 ----------
 
 * Metal1 rails along every row.
-* Metal5 horizontal straps, 2.2 um wide, a VDD and VSS pair every 15.12 um
-  (four rows), each in the middle of a row and clear of the rails. Over the macros the SRAM grid lays Metal5 straps every
-  37.8 um across the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``
-  pins, because Metal5 is the only routing layer there.
-* TopMetal1 vertical straps, 15 um wide, in VDD and VSS pairs every 100.8 um,
-  one pair centred on the channel between the west macro columns, whose rails
-  have no other way up. Every rail reaches a TopMetal1 strap of its net through
-  a via stack of four columns where they cross, and the Metal5 straps join
-  the TopMetal1 straps where they cross. TopMetal1 is also the block's pin layer for supply,
-  and nothing is drawn above it.
+* Metal5 horizontal straps, 2.2 um wide, a VDD and VSS pair every 22.68 um
+  (six rows), each in the middle of a row and clear of the rails. Run R3's
+  grid had a pair every four rows and dropped 0.68% against the 1.6%
+  budget, so the straps were thinned to give Metal5 tracks back.
+* TopMetal1 vertical straps over the whole core height. A turned macro
+  carries its supply strips across on Metal4: ``VDD!`` reaches only 38.8 um
+  in from the pin edge, ``VDDARRAY!`` covers the array behind it, and
+  ``VSS!`` runs the whole width. Every macro needs a VDD strap over each
+  window and a VSS strap over the array. A strap of the net that covers at
+  least 6 um of a window serves it, since the strips run across the whole
+  window; otherwise the window gets a 12 um strap of its own at the free
+  position nearest its centre (band macros first, the low pairs' straps
+  moving aside for theirs). Each street gets a 15 um pair at its centre, and
+  15 um pairs every 100.8 um fill the rest wherever they clear those straps
+  by 5 um. The strap list is written
+  to ``build/bixbyite_wfs/reports/2_power_straps.txt``.
+* Every rail reaches a TopMetal1 strap of its net through a four-column
+  stack where they cross, Metal5 joins TopMetal1 where they cross, and every
+  crossing of a macro strip with a TopMetal1 strap of its net gets a stack of
+  Via4, a Metal5 pad and TopVia1. No routing budget counts on Metal5 over the
+  macros, which carries those pads.
 
-Only Metal5 carries current sideways from the five taps, so its strap density
-sets much of the drop. ``flow/grid_model.py`` solves the mesh of Metal5 and
-TopMetal1 straps as a resistor network with the load spread evenly, and
-leaves out vias and rails. On run R1 it gave 1.23% at 0.41 W while sign-off
-measured 20%, because R1's straps lay half over every other rail and the
-grid generator then fed those rails from one two-cut via each
-(``runs/r3_grid_rails.rst``). OpenROAD's own analysis of the grid with the
-straps moved off the rails gives 1.27% at 0.41 W (vectorless, 15% input
-activity) from the five taps. Wider Metal5 straps (4 um and 5 um) stopped
-the grid generator's channel repair with PDN-0179.
+The grid stage runs ``checks/check_grid.tcl`` after the grid generator and
+stops when any ``VDD!``, ``VDDARRAY!`` or ``VSS!`` strip of any macro has no
+stack. ``make check-grid-bad`` removes the VDD strap over the periphery
+window of ``u_enc_pay0`` from a copy and passes only when the check then
+reports all 64 of that macro's ``VDD!`` strips.
 
 Supply enters at five taps a rail on TopMetal1, under the chip's TopMetal2
-straps: at the centre and the quarter points of the core, on the nearest
-strap pair. The positions are written to
-``build/bixbyite_wfs/reports/2_power_taps.txt`` for the integration notes and
-sign-off's power sources.
+straps: at the centre and the quarter points of the core, each on the
+nearest strap of its net, with every VSS tap 50 um above its VDD tap so that
+east-west TopMetal2 straps can serve both. The positions are written to
+``build/bixbyite_wfs/reports/2_power_taps.txt``.
 
 Scan
 ----
@@ -320,8 +327,19 @@ chain 15. No chain ends on a synchronizer's first stage. The RTL drives
 Placement
 ---------
 
-Global placement runs at a target density of 0.60 and is not timing driven,
-since that mode fails here with scan flops present. Every flop has a reset
+Each street holds only its own two wrappers' cells. Before global
+placement every wrapper cell is set beside the macro pin that it serves,
+10 um into the street, and cells with no macro pin of their own (the BIST
+read reductions, the guard) at the mean of their seeded neighbours. They are
+held there while global placement runs with the streets blocked, at a target
+density of 0.50 and not timing driven, since that mode fails here with scan
+flops present. The streets then become exclusive regions, cut in to whole
+sites and rows, for the legalizer, and every cell that a later step adds
+inside a street joins its group. Left free in a first pass, the placer pulled
+most wrapper cells out of the streets toward the logic they feed, and the
+legalizer could not bring them back. The legalizer reaches 800 um, because
+a buffer dropped on a wire over the band must pass a 784 um macro to a free
+row. Every flop has a reset
 pin, so each flop without a reset has it tied high; the netlist's single tie
 cell is split so that one tie serves at most four nearby loads, which gave
 about 4,000 tie cells where one tie a load gave 14,000. Port buffers
