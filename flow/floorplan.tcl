@@ -97,19 +97,22 @@ switch $variant {
 
 # FROZEN MACRO PLAN
 # The split variant's macros stand where the sizing below put them on the
-# netlist of run R7. The pins and the supply taps are placed from them and
-# must not move again, so a netlist change no longer shifts them, and the
-# floorplan check holds every mouth to its budget after placement.
+# netlist of run R7, with the encoder line streets 15.36 um narrower each and
+# the coefficient street 30.72 um wider, because run R8's placement put 515
+# nets through the coefficient mouth against its budget of 509. The pins and
+# the supply taps are placed from these positions and must not move again,
+# so a netlist change no longer shifts them, and the floorplan check holds
+# every mouth to its budget after placement.
 if {$variant eq "split"} {
   array set frozen_x {
-    u_enc_line0 10.08    u_enc_line1 418.08
-    u_enc_line2 619.68   u_enc_line3 1023.84
-    u_dec_line0 1225.44  u_dec_line1 1673.76
-    u_dec_line2 1875.36  u_dec_line3 2323.68
-    u_enc_prec0 2525.28  u_enc_prec1 2899.20
-    u_dec_coef0 3027.84  u_dec_coef1 3401.54
-    u_enc_pay0 2600.16   u_enc_pay1 2939.52
-    u_dec_fetch0 3068.16 u_dec_fetch1 3401.54
+    u_enc_line0  10.08    u_enc_line1  402.72
+    u_enc_line2  604.32   u_enc_line3  993.12
+    u_dec_line0  1194.72  u_dec_line1  1643.04
+    u_dec_line2  1844.64  u_dec_line3  2292.96
+    u_enc_prec0  2494.56  u_enc_prec1  2868.48
+    u_dec_coef0  2997.12  u_dec_coef1  3401.54
+    u_enc_pay0   2600.16  u_enc_pay1   2939.52
+    u_dec_fetch0 3068.16  u_dec_fetch1 3401.54
   }
 }
 

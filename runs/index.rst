@@ -132,6 +132,36 @@ global router's total after its congestion iterations.
      - not run
      - 81,433 / 107,030
      - 3,530 x 2,211
+   * - R4
+     - 88f0069
+     - global route, band variant (all pairs turned in one north band)
+     - -1.038 placed, -6.112 after the tree, -13.981 on global routes
+     - -1,332 on global routes
+     - +0.095 / -0.579 after the tree (slow / fast)
+     - 185,638
+     - not run
+     - 81,937 / 113,794
+     - 3,530 x 2,211
+   * - R5
+     - 88f0069
+     - global route, split variant (payload and fetch pairs above the AXI pins)
+     - -0.465 placed, -0.783 after the tree, -3.717 on global routes
+     - -641.6 on global routes
+     - +0.095 / -0.196 after the tree, -1.742 / -2.116 on global routes
+     - 64,229
+     - not run
+     - 81,937 / 110,990
+     - 3,530 x 2,211
+   * - R6
+     - 88f0069
+     - global route, split variant against the east edge, density 0.50
+     - -0.052 placed, -0.050 after the tree, -6.729 on global routes
+     - -2,154 on global routes
+     - +0.060 / +0.014 after the tree, -1.729 / -1.212 on global routes
+     - 30,695
+     - not run
+     - 81,937 / 110,382
+     - 3,530 x 2,211
 
 P6 differs from P5 only in ``flow/ties.tcl``: a port tied to a constant had
 been moved off the net named after it, so the written netlist drove that
@@ -152,8 +182,12 @@ R1a and R1 rebuild P7's netlist with the reworked power grid, and R1 with
 wider macro streets (``r1_grid_streets.rst``). R2 keeps the east streets to
 their own wrappers' cells (``r2_east_streets.rst``), and R3 moves the Metal5
 straps off the rails, which was the cause of R1's drop
-(``r3_grid_rails.rst``, with two placement-density trials).
+(``r3_grid_rails.rst``, with two placement-density trials). R4 to R6 turn
+every macro and put the pairs in a north band, R4 with all of them there and
+R5 and R6 with the payload and fetch pairs out of it
+(``r4_r6_turned_macros.rst``).
 
 Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 ``p5_setup_repair.rst``, ``p6_signoff_checks.rst``, ``cts7_groute.rst``,
-``r1_grid_streets.rst``, ``r1_route_signoff.rst``, ``r2_east_streets.rst``, ``r3_grid_rails.rst``.
+``r1_grid_streets.rst``, ``r1_route_signoff.rst``, ``r2_east_streets.rst``, ``r3_grid_rails.rst``,
+``r4_r6_turned_macros.rst``.

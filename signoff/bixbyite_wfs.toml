@@ -117,9 +117,9 @@ from = ["core_rst_n", "reg_rst_n"]
 reason = "in test mode the reset synchronizers are bypassed and the pins drive the resets directly, so the tester controls them"
 
 # POWER
-# The five taps per rail of the integration notes, from the grid of the frozen split floorplan (runs R7 and R8).
+# The five taps per rail of the integration notes, from the grid of the frozen split floorplan (run R9).
 
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal1", 907.43, 556.60], ["TopMetal1", 2624.66, 556.60], ["TopMetal1", 1792.18, 1105.65], ["TopMetal1", 907.43, 1654.69], ["TopMetal1", 2624.66, 1654.69]]
-sources.VSS = [["TopMetal1", 863.98, 606.60], ["TopMetal1", 2642.08, 606.60], ["TopMetal1", 1774.90, 1155.65], ["TopMetal1", 863.98, 1704.69], ["TopMetal1", 2642.08, 1704.69]]
+sources.VDD = [["TopMetal1", 884.39, 556.60], ["TopMetal1", 2636.80, 556.60], ["TopMetal1", 1761.46, 1105.65], ["TopMetal1", 884.39, 1654.69], ["TopMetal1", 2636.80, 1654.69]]
+sources.VSS = [["TopMetal1", 904.39, 606.60], ["TopMetal1", 2619.52, 606.60], ["TopMetal1", 1744.18, 1155.65], ["TopMetal1", 904.39, 1704.69], ["TopMetal1", 2619.52, 1704.69]]

@@ -252,7 +252,11 @@ out above that minimum, or cut in proportion where it does not reach it. A
 low pair's street is sized for half as many nets again as the netlist
 gives, because placement adds buffers, ties and scan links to the nets
 through a mouth (run R6: 418 nets through the payload pair's south mouth
-against the netlist's 294).
+against the netlist's 294). The split variant's macro positions came from this sizing on the
+netlist of run R7, with 30.72 um moved from the encoder line streets to the
+coefficient street after run R8's placement put 515 nets through its mouth
+against 509. They are now fixed numbers in the script, because the pins and
+the supply taps are placed from them and must not move again.
 
 Keep-outs are an 8 um hard halo round every macro, with the rows cut there.
 The channels between pairs are narrower than two halos, so they hold no rows.
