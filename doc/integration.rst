@@ -57,22 +57,22 @@ TopMetal1 over the whole outline, with a gap of one spacing around each pin.
 Supply
 ------
 
-The grid uses Metal1 rails, Metal5 straps and TopMetal1 straps in VDD and
-VSS pairs, and nothing of the block is above TopMetal1. Supply enters at
-five taps per rail on TopMetal1, at the centre and the quarter points of the
-core, each on the nearest strap pair. The taps are the only supply pins of
-the abstract: each is a 15 x 15 um square of TopMetal1, the strap across its
-width, and every other part of TopMetal1 is obstructed. The drop analysis of
-sign-off takes the same ten points as its only sources. ``make power``
-writes the positions to ``build/bixbyite_wfs/reports/2_power_taps.txt``,
-and the abstract checks each against the straps of the final database.
+The grid uses Metal1 rails, Metal5 straps and TopMetal1 straps, and
+nothing of the block is above TopMetal1. Every macro has TopMetal1 straps of
+its own over its supply windows, so the straps do not stand at a regular
+pitch. Supply enters at five taps per rail on TopMetal1, at the centre and
+the quarter points of the core, each on the nearest strap of its net, with
+every VSS tap 50 um above its VDD tap. The taps are the only supply pins of
+the abstract: each is a 15 x 15 um square of TopMetal1 on its strap, and
+every other part of TopMetal1 is obstructed. The drop analysis of sign-off
+takes the same ten points as its only sources. ``make power`` writes the
+positions to ``build/bixbyite_wfs/reports/2_power_taps.txt``, and the
+abstract checks each against the straps of the final database.
 
 The chip must provide, over every tap square, a TopMetal2 strap of the
-tap's net with a TopVia2 array over the square. The VDD and VSS taps of one
-pair lie at the same height, 20 um apart, with 5 um between their squares,
-so a horizontal TopMetal2 strap cannot serve both. Over each pair the chip
-runs TopMetal2 north to south, one strap on each square and no wider than
-the square on the side of the gap, which keeps TopMetal2's 2 um spacing.
+tap's net with a TopVia2 array over the square. Since each VSS tap stands
+50 um above its VDD tap, east-west TopMetal2 straps can serve the ten taps,
+one strap over each row of squares.
 
 The block draws nothing on TopVia2 or TopMetal2. The kit's TopMetal2
 density rules are global over the chip (at least 25% and at most 70%,
