@@ -162,6 +162,36 @@ global router's total after its congestion iterations.
      - not run
      - 81,937 / 110,382
      - 3,530 x 2,211
+   * - R7
+     - 88f0069
+     - global route, split variant with wider low streets
+     - -1.342 placed, -1.453 after the tree, -2.952 on global routes
+     - -210.5 on global routes
+     - +0.052 / +0.027 after the tree, -2.176 / -1.248 on global routes
+     - 32,943
+     - not run
+     - 81,937 / not read
+     - 3,530 x 2,211
+   * - R8
+     - a2fe7ef
+     - clock tree (stopped), floorplan check failed on the coefficient mouth
+     - +0.016 placed
+     - 0.000 placed
+     - not read
+     - not run
+     - not run
+     - 82,924 / not read
+     - 3,530 x 2,211
+   * - R9
+     - a2fe7ef
+     - global route, split variant frozen as numbers
+     - -0.209 placed, -0.485 after the tree, -3.721 on global routes
+     - -692.0 on global routes
+     - +0.084 / -0.042 after the tree, -0.142 / -0.989 on global routes
+     - 38,227
+     - not run
+     - 82,924 / 111,309
+     - 3,530 x 2,211
 
 P6 differs from P5 only in ``flow/ties.tcl``: a port tied to a constant had
 been moved off the net named after it, so the written netlist drove that
@@ -184,8 +214,8 @@ their own wrappers' cells (``r2_east_streets.rst``), and R3 moves the Metal5
 straps off the rails, which was the cause of R1's drop
 (``r3_grid_rails.rst``, with two placement-density trials). R4 to R6 turn
 every macro and put the pairs in a north band, R4 with all of them there and
-R5 and R6 with the payload and fetch pairs out of it
-(``r4_r6_turned_macros.rst``).
+R5 and R6 with the payload and fetch pairs out of it, and R7 to R9 size the
+low streets and freeze that plan (``r4_r6_turned_macros.rst``).
 
 Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 ``p5_setup_repair.rst``, ``p6_signoff_checks.rst``, ``cts7_groute.rst``,

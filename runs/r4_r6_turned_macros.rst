@@ -148,3 +148,74 @@ Not checked on R4 to R6
 
 No detailed route, extraction, drop analysis or sign-off check ran on these
 runs. Setup on global routes is OpenROAD's estimate from the global routes.
+
+Runs R7 to R9: sizing the low streets, freezing the plan
+--------------------------------------------------------
+
+R6's floorplan check failed after placement: placement had added buffers,
+ties and scan links to the nets through the low pairs' mouths, and the
+payload pair's south mouth carried 418 nets against a budget of 333 (the
+netlist count was 294). R7 sizes the low streets for half as many nets
+again (220.58 and 214.60 um), and the check passes on its placement.
+
+R8 is R7 on the RTL with the two-stage BIST read reduction (a2fe7ef). It
+placed with +0.016 ns of setup, but the check failed on the coefficient
+street's mouth (515 nets against 509), because buffer trees of the resets
+and the test controls serve the wrappers from inside the street. R9 moves
+30.72 um from the two encoder line streets, which had the most room (318
+nets against 433), to the coefficient street, and fixes the split
+variant's macro positions as numbers in the script, so that the pins and
+taps no longer follow the netlist. R8 was stopped after its clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R7
+     - R9
+   * - RTL
+     - 88f0069
+     - a2fe7ef
+   * - setup placed / after the tree (ns)
+     - -1.342 / -1.453
+     - -0.209 / -0.485
+   * - hold after the tree, slow / fast (ns)
+     - +0.052 / +0.027
+     - +0.084 / -0.042
+   * - macro advance, slow / fast (ns)
+     - 1.200 / 0.548
+     - 1.449 / 0.583
+   * - overflow Metal2 / Metal3 / Metal4 / Metal5
+     - 1,393 / 13,076 / 4,285 / 14,189
+     - 3,012 / 11,604 / 8,775 / 14,836
+   * - overflow total
+     - 32,943
+     - 38,227
+   * - setup on global routes (ns)
+     - -2.952 (BIST read reduction of ``u_dec_line1``)
+     - -3.721 (``u_dec_hlift``, 526 endpoints)
+   * - hold on global routes, slow / fast (ns)
+     - -2.176 / -1.248
+     - -0.142 / -0.989
+
+R9's overflow comes from its global route run again on four threads in a
+session of its own, because the stage's log had not been written when the
+figures were read; its slack comes from the stage itself, on eight threads.
+R9 overflows more than R6 (30,695) and R7: the map shows the same two
+places, horizontal overflow over ``u_enc_pay0`` (up to 335 in a 250 um bin,
+the payload street's nets to logic west of the pair crossing the macro on
+Metal5) and vertical overflow at the band's mouths, and a new row of
+vertical overflow inside the band's streets at about 1,750 um, which has
+not been traced. The next floorplan change has to give the payload
+street's west-bound nets a way round the pair.
+
+The two-stage reduction removed every wrapper endpoint from the failing
+list on global routes. What fails on R9 is ``u_dec_hlift``'s
+``lift_active`` fanout. The repair after global routing (``repair_design``
+and ``repair_timing`` with incremental global routes) inserted 586 buffers
+for 265 slew and 249 capacitance misses on R7 and was still in setup repair
+after 30 minutes, when R7 was stopped; its figures were not read.
+
+Not checked on R7 to R9: no detailed route, extraction, drop analysis or
+sign-off check beyond ``signoff run --early``, which passes on R7's and
+R9's placements (exceptions, constrained, sdc).

@@ -556,18 +556,22 @@ stage writes ``4_cts_clock.txt`` (register and macro arrivals, advance),
 Global route
 ------------
 
-``make groute`` runs ``flow/groute.tcl`` on ``4_cts.odb`` and writes
+``make groute`` runs ``flow/groute.tcl`` on ``4_1_spares.odb`` and writes
 ``5_1_groute.odb``. Signals and clocks route on Metal2 to Metal5 over the
 floorplan's tracks. The layer adjustments are 0.65 on Metal2, 0.5 on Metal3
 and 0.15 on Metal4 and Metal5, which keeps Metal2 free for pin access and
-speeds up detailed routing. Congestion is allowed through, and the extra
-congestion iterations are capped at 15, because each takes close to a minute
-on this block. Timing is reported on global-route parasitics before antenna
-repair. One round of ``repair_antennas`` with ``sg13g2_antennanp`` and a ratio
-margin of 30 follows, then ``check_antennas``, and the timing of all three
-modes is reported again. The stage writes ``5_1_groute_timing.txt``,
-``5_1_groute_modes.txt``, ``5_1_groute_congestion.rpt`` (the overflowing
-gcells) and ``5_1_groute_antennas.txt``.
+speeds up detailed routing; the floorplan check reads the same numbers for
+the street mouths. Congestion is allowed through, and the extra congestion
+iterations are capped at 15, because each takes close to a minute on this
+block. Timing is reported on global-route parasitics, and then slew,
+capacitance, setup and hold are repaired on them with the test controls
+free, each step legalized and followed by an incremental global route of
+the nets it moved. Antennas are checked but not repaired before detailed
+routing. The stage writes ``5_1_groute_timing.txt``,
+``5_1_groute_repaired_timing.txt``, ``5_1_groute_modes.txt``,
+``5_1_groute_congestion.rpt`` (the overflowing gcells) and
+``5_1_groute_antennas.txt``. The repair has not yet run to its end on any
+run (``runs/r4_r6_turned_macros.rst``).
 
 Clock tree and global route results
 -----------------------------------

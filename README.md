@@ -14,90 +14,91 @@ edge.
 
 ![placed layout](doc/layout_placed.png)
 
-**Status: not signed off.** The RTL is frozen at commit f23fdbd. Run R1
-(flow of commit fe100ef, RTL of f23fdbd) went through detailed routing,
-fill and GDS, and one sign-off run of every check on it ended `SIGNOFF OPEN`:
-the logic checks pass, and routing, timing, drop, antennas, DRC, LVS and the
-electrical limits fail, each listed in `signoff/pending`. Runs R2 (flow of
-bd4097f) and R3 (bd4097f with the grid change of the commit that carries
-this README) were taken to global route only: R2 keeps the east streets to their own wrappers and R3 moves the Metal5
-straps off the rails, which caused R1's drop. Figures come from the run named
-in each row (`runs/`); the bench, coverage and mutant rows come from the
-full sign-off run on R1.
+**Status: not signed off, and not routed since run R1.** Figures come from
+the run named in each row (`runs/`). Run R1 (the first floorplan, RTL of
+f23fdbd) is the only run taken through detailed routing, fill, GDS and one
+sign-off run of every check (`SIGNOFF OPEN`). It did not route, and the
+floorplan was rebuilt: every macro is turned and the pairs stand in a band
+along the north edge, with the payload and fetch pairs above the AXI pins
+(`runs/r4_r6_turned_macros.rst`). The best global route so far, run R6,
+overflows by 30,695 against R1's 74,644, and run R9, the frozen form of
+that floorplan on the current RTL (a2fe7ef, flow of 70738e9), by 38,227. Detailed
+routing waits for a floorplan without overflow. The picture is R9's
+placement.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `core_clk` setup, slow corner | 0 | -4.897 ns routed (`u_dec_unpack`); -0.064 ns after the clock tree, -2.046 ns on global routes (R3) | R1 sign-off, R3 |
-| hold, slow and fast corners | 0 | -0.688 ns and -0.438 ns routed; +0.034 and -0.029 ns after the tree (R3) | R1 sign-off, R3 |
-| macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | 1.164 ns, 0.569 ns | R3 clock tree |
-| global route overflow | 0 | 43,771 (R1: 74,644) | R3 |
+| global route overflow | 0 | 30,695 (R6); 38,227 (R9, its global route run again on four threads); R1: 74,644 | R6, R9 |
+| `core_clk` setup, slow corner | 0 | -0.209 ns placed, -0.485 ns after the tree, -3.721 ns on global routes (`u_dec_hlift`); -4.897 ns routed on R1 | R9, R1 sign-off |
+| hold, slow and fast corners | 0 | +0.084 and -0.042 ns after the tree; -0.142 and -0.989 ns on global routes | R9 |
+| macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | 1.449 ns, 0.583 ns | R9 clock tree |
+| street mouths | at most 80% of the adjusted Metal2 and Metal4 tracks | every mouth within (coefficient street 515 nets against 571) | `make check-floorplan` on R9 |
 | router violations, shorts | 0 | 99,759 after 5 iterations; 20,731 shorts in sign-off | R1 |
 | antenna | no violation | 641 nets (no repair round) | R1 sign-off |
-| static drop, five taps a rail | at most 1.6% | 20.0% VDD, 21.3% VSS at 218 mW (R1 sign-off); 0.68% and 0.69% at 0.22 W in OpenROAD's analysis of R3's grid, vectorless | R1 sign-off, R3 |
-| DRC, LVS | no marker, clean | 10,280 spacing markers, Metal2 and Metal3 density, TM2.c (filled GDS); 48 shorts | R1 full sign-off |
-| density after fill | every layer and window | every rule passes (Metal2 42.7%, Metal3 40.2%) but TM2.c at chip level; fill in 2 minutes | `make density-check` on R1 with the second fill |
-| logic checks on the final netlist | pass | gatesim 24 of 24, equiv, rtl, structure, crossings pass | R1 sign-off |
-| scan shift, four-state run | pass | 16 chains, 0 mismatches; no unknown control output | own checks on R1 |
-| decap, spares | at least 5%; a group within 150 um | 5.50% (R1); every cell within 128.2 um of a group after the spare stage (R3) | own checks on R1 and R3 |
+| static drop, five taps a rail | at most 1.6% | 20.0% VDD, 21.3% VSS at 218 mW; the grid is rebuilt and not yet measured | R1 sign-off |
+| DRC, LVS | no marker, clean | 10,280 spacing markers, TM2.c; 48 shorts | R1 full sign-off |
+| density after fill | every layer and window | every rule passes but TM2.c, which is the chip's (see below) | `make density-check` on R1 |
+| logic checks on the final netlist | pass | gatesim, equiv, rtl, structure, crossings pass | R1 sign-off |
+| scan shift and capture, BIST, four-state run | pass | shift: 16 chains, no mismatch; capture: 8 patterns, 145,547 bits, no mismatch; BIST with a stuck-at and a coupling fault per macro size sets only that macro's bit | own checks on R1's netlist |
+| decap, spares | at least 5%; about 2% with a group within 150 um | 5.50% (R1); 1,971 spare gates in 219 groups, 1.81% (R9 spare stage) | R1, R9 |
 | encoder cycles a precinct | at most 473 (requirements: 320) | 383.5 | bench `test=workload` |
 | decoder cycles a precinct | at most 473 (requirements: 256) | 306 | bench `test=workload` |
-| input backlog at 1080p60 | at most 1,024 beats | 1,101 | bench `test=cea1080` |
-| cells | about 31,000 | 81,433 synthesized without ABC buffers (sign-off counts 93,666) | R1 |
-| utilization, aspect | 52%, about 1.6:1 | 51.9% planned, 56.0% final; 1.60 (3,530.40 x 2,211.30 um) | R1 |
-| coverage | 90% lines and branches | 99.86% and 99.49% | R1 full sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 95% (19 of 20) | R1 full sign-off |
+| input backlog at 1080p60 | at most 1,024 beats | 610 (judged by the bench) | bench `test=cea1080` |
+| output lag at display timing | 0 beats with a 2,048-cycle lead | 15 | bench `test=cea1080` |
+| cells | about 31,000; sign-off's bar 93,000 | 82,924 synthesized without ABC's buffers, which synthesis now removes; 111,309 after the spare stage | synthesis of a2fe7ef, R9 |
+| utilization, aspect | 52%, about 1.6:1 | 51.6% placed, 1.60 (3,530.40 x 2,211.30 um) | `make check-floorplan` on R9 |
+| coverage | 90% lines and branches | 99.86% and 99.49% | `make check` on a clean clone of aa38cb0 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | `make check` on a clean clone of aa38cb0 |
 
-The picture shows run R3's placement (`doc/layout_routed.png` shows R1's routed GDS): macros in grey, standard cells in
-green and blue, soft blockages in yellow, TopMetal1 straps in orange and pins
-in red on the south edge. `make picture` draws it.
+The bench rows come from `signoff run --only lock,design,bench` on a2fe7ef.
+TopMetal2 density over the block is the chip's: the block draws nothing
+above TopMetal1 and the chip's TopMetal2 straps run over it, so the kit's
+global TM2.c rule stays a pending row, and `make density-check` (the kit's
+density deck) stands in for every other density rule.
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification, interface, integration notes, unit notes and the design
-  review record, with the second review's cases S1 to S5 settled.
+  review record, with the floorplan review's findings F1 to F4.
 - Reference model, the proof of the in-place vertical lifting, the 1080p60
   cycle model and the generated bench cases.
-- RTL of every unit, frozen at f23fdbd with the outline recorded in the
-  specification (RTL freeze), and a self-checking top-level bench whose 12
-  runs pass on the RTL and on both netlists. Coverage runs in CI.
+- RTL of every unit and a self-checking bench of 11 runs, with BIST fault
+  runs that plant a stuck-at and a coupling cell in each macro in turn. Two
+  RTL changes after freeze, each with its reason in its commit: each SRAM
+  wrapper takes the BIST background as one bit and returns a two-bit,
+  two-stage read reduction (street mouths and long paths in the new
+  floorplan), and `enc_vlift` closes the bubble that held the input backlog
+  at 1,101 beats.
 - Constraints for `func`, `scan_shift` and `mbist`, and the flow stages from
-  synthesis to detailed routing, the final stage, GDS stream and fill, and
-  the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC).
-- A first filled GDS (run R1) and one sign-off run of every check on it,
-  in every mode and corner, ending `SIGNOFF OPEN` with each miss listed
-  (`runs/r1_route_signoff.rst`, figures in `runs/signoff.csv`).
-- Own checks for the floorplan, scan shift, unknown outputs after reset,
-  spare gates, decap, density, the GDS stream and the views, each seen to
-  fail on a bad input.
+  synthesis to detailed routing, final stage, GDS stream and fill, and the
+  hand-off views (GDS, LEF with the taps as supply pins, Liberty per corner,
+  netlist, SPEF, SDC, pin order) with their check.
+- The floorplan of turned macros: two variants taken to global route side by
+  side, the split variant frozen as numbers, street mouths checked against
+  their track budget, a macro grid with its own TopMetal1 straps and a stack
+  check in the grid stage.
+- Own checks for the floorplan, the grid, scan shift and capture, BIST on
+  the netlist, unknown outputs after reset, spare gates, decap, density,
+  the GDS stream and the views, each seen to fail on a broken input.
 
-Open (each is a row of `signoff/pending`):
+Open (each a row of `signoff/pending` unless noted):
 
-- Routing: global routing still overflows (43,771 on R3), so R1's routed
-  layout has shorts and spacing errors, an open net, antenna violations,
-  and setup, hold, slew and capacitance misses on detoured wires. Keeping
-  the east streets to their wrappers took the overflow from 74,644 to
-  42,137; the rest lies where a unit's cells sit on both sides of a macro
-  row (the encoder street, the decoder street) and in the spine
-  (`runs/r2_east_streets.rst`, `runs/r3_grid_rails.rst`).
-- Static drop: 20% on R1 against 1.6%. The cause is found and fixed in R3's
-  grid, but R3 is not routed and sign-off has not measured it.
-- DRC and LVS of run R1 on the filled GDS (`runs/r1_route_signoff.rst`):
-  spacing markers from the router, Metal2 and Metal3 under their density
-  minimum with the first fill, and 48 LVS shorts (one between VDD and VSS).
-  The second fill meets every density rule but TM2.c on R1's layout, in 2
-  minutes; sign-off's drc has not been rerun with it.
-- The kit's global TopMetal2 density rule (TM2.c) cannot be met by a block
-  that draws nothing above TopMetal1.
-- Size: about 2.6 times the planned 31,000 cells; `dec_hlift` alone is about
-  23,000. The locked cell limit is read by sign-off as a bar of 93,000.
-- Throughput against the requirements' periods (320 and 256 cycles), the
-  input backlog bound and the output lag at display timing.
-- Mutants: five survivors that change no port behaviour a legal input
-  reaches.
-- Final utilization 56.0% on R1, from the own floorplan check. The spare
-  reach passes on R3's spare stage, which has no final database yet.
+- Routing. Global routing still overflows (30,695 on R6), horizontally over
+  the payload pair, whose street's nets cross its west macro on Metal5, and
+  vertically at the band's mouths. Until it routes, R1's routing, antenna,
+  slack, clock, electrical, drop, DRC and LVS misses stand.
+- Setup on global routes: `u_dec_hlift`'s control fanout (-3.721 ns on R9).
+- Static drop on the new grid is not measured.
+- TM2.c is the chip's (`tool:` row).
+- Size: 82,924 cells against about 31,000; `dec_hlift` alone is 27,422.
+- Throughput against the requirements' periods (320 and 256 cycles) and the
+  output lag (15 beats against 0).
+- Four mutant survivors that change no port in any bench run, and a control
+  survivor (`enc_group`'s busy flag) without a directed case; not a pending
+  row, since both bars are met.
+- The clean-checkout `make signoff` has not been run since R1.
 
 ## Building and testing
 
@@ -110,15 +111,17 @@ The test command, which CI runs on every landing through `.ci/run`:
     make check
 
 It runs `signoff run signoff/bixbyite_wfs.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement (`make place`), the floorplan and scan check with
-its bad-input case, and `signoff run --early` on the placed database.
+the flow through placement (`make place`), the floorplan and scan check and
+the grid check, each with its bad-input case, and `signoff run --early` on the
+placed database.
 
 Other targets: `make model` (vertical lifting proof and 1080p60 cycle
 model), `make cases` (regenerates `tests/cases`), the flow stages `make synth`,
 `floorplan`, `scan`, `power`, `place`, `cts`, `spares`, `groute`, `route`,
 `final` and `gds`, `make views` (hand-off views), `make picture`, and the own
-checks `make check-floorplan`, `scan-sim`, `xprop-sim`, `check-spares`,
-`check-decap`, `density-check` and `check-views` (each with a `-bad` target
+checks `make check-floorplan`, `check-grid`, `scan-sim`, `scan-capture-sim`,
+`bist-sim`, `xprop-sim`, `check-spares`, `check-decap`, `density-check` and
+`check-views` (each with a `-bad` target
 that shows it failing on a broken copy, and `stream-check-bad` for the GDS
 stream). `make signoff` builds everything from a clean checkout, runs the own
 checks on the final database and then `signoff run` with every check.
