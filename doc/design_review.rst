@@ -72,7 +72,9 @@ as ``test=NAME`` of the top-level testbench.
      - medium
      - BIST starts only with the codec disabled and idle and no AXI transfer
        outstanding; the wrappers keep the guard cycles.
-     - Bench ``test=bist``; wrapper assertions.
+     - Bench ``test=bist`` and ``test=bist_fault`` (a stuck-at and a
+       coupling fault planted in each macro must set only its fail bit);
+       wrapper assertions.
    * - R8
      - A core reset after 7 of 16 W beats shifted every later precinct by 9
        beats.

@@ -118,6 +118,13 @@ Runs
        while the codec runs and while only the encoder is enabled, a second
        BIST after codec traffic, a core reset in the middle of a third, a
        fourth from the reset state, then the codec again
+   * - ``+test=bist_fault +fault=stuck`` and ``+fault=coupling``
+     - ``noise_512x8``
+     - BIST from the register port with one faulty cell planted in each
+       macro in turn through the bench models of both macros (stuck-at 0
+       and 1 alternately, or a coupling from a rising cell of another word);
+       ``BIST_FAIL`` must read exactly that macro's bit, then a fault-free
+       BIST and one codec frame
    * - ``+test=stalls +seed=1``
      - ``window_768x12``
      - random stalls on every port, end-of-frame holds, a write port hold,
