@@ -326,12 +326,22 @@ to 460 cycles a precinct. The count remains open against the requirements'
 RTL freeze
 ----------
 
-The RTL is frozen at commit f23fdbd, and ``rtl/`` has not changed since.
-From here on an RTL change needs a reason from a report, a review or a
-failing test, and its commit names that reason.
+The RTL is frozen at commit f23fdbd. From there on an RTL change needs a
+reason from a report, a review or a failing test, and its commit names that
+reason. Three have been made since:
 
-The outline recorded at freeze comes from the floorplan of run P7, which
-runs R1a and R1 keep:
+* each SRAM wrapper takes the BIST background as one bit and returns a
+  two-bit read reduction, because the street mouths of the turned-macro
+  floorplan are short of tracks (review finding F1)
+* that reduction runs in two register stages, because in one stage it
+  missed setup by up to 5.4 ns on global routes across a macro's 784 um pin
+  edge (run R6)
+* ``enc_vlift`` closes a one-cycle bubble that held a full input at half
+  rate, because the bench measured a backlog of 1,101 beats against the
+  1,024 of this specification
+
+The outline recorded at freeze comes from the floorplan of run P7, and
+every later floorplan keeps it:
 
 .. list-table::
    :header-rows: 1
