@@ -310,8 +310,9 @@ ABC's buffers, and ``dec_hlift`` alone took 23,000 to 28,000 of them in the
 versions built so far. C now sets only the cost lanes of ``enc_rate``, which
 is 3,285 cells at C = 4, 3,565 at C = 8 and 3,907 at C = 16 (standalone
 synthesis), so it cannot bring the block near 31,000. We keep C = 8: C = 4
-would save about 300 cells and lengthen the input backlog, which already
-exceeds its bound (see Throughput and schedule).
+would save about 300 cells and lengthen the input backlog (649 beats
+against 610 at C = 8, bench ``test=cea1080`` with C set in a copy of the top;
+see Throughput and schedule).
 
 We therefore correct the planned size to the measured one, about 80,000
 cells synthesized and 96,500 placed (run P6), rather than pad or cut the
