@@ -214,7 +214,11 @@ list on global routes. What fails on R9 is ``u_dec_hlift``'s
 ``lift_active`` fanout. The repair after global routing (``repair_design``
 and ``repair_timing`` with incremental global routes) inserted 586 buffers
 for 265 slew and 249 capacitance misses on R7 and was still in setup repair
-after 30 minutes, when R7 was stopped; its figures were not read.
+after 30 minutes, when R7 was stopped. On R9 it inserted 477 buffers for 232
+slew and 176 capacitance misses and had not ended 85 minutes after the
+first global route, when it was stopped too. Neither run's repaired figures
+were read, and the stage's incremental routes on a grid that still
+overflows are the likely cost; this was not traced.
 
 Not checked on R7 to R9: no detailed route, extraction, drop analysis or
 sign-off check beyond ``signoff run --early``, which passes on R7's and

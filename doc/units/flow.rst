@@ -571,7 +571,8 @@ routing. The stage writes ``5_1_groute_timing.txt``,
 ``5_1_groute_repaired_timing.txt``, ``5_1_groute_modes.txt``,
 ``5_1_groute_congestion.rpt`` (the overflowing gcells) and
 ``5_1_groute_antennas.txt``. The repair has not yet run to its end on any
-run (``runs/r4_r6_turned_macros.rst``).
+run: it was stopped after 30 minutes on R7 and 85 on R9
+(``runs/r4_r6_turned_macros.rst``).
 
 Clock tree and global route results
 -----------------------------------
