@@ -1,10 +1,21 @@
 # POST-ROUTE ECO
 .PHONY: eco
 
+# The routed database is extracted in a session of its own (see
+# flow/eco_extract.tcl). Router iterations and antenna rounds are the
+# stage's settings and part of its key.
+ECO_ROUTE_ITERATIONS ?= 10
+ECO_ANTENNA_ROUNDS ?= 3
+
 eco: route
-	$(STAGE) $(FLOW_BUILD)/5_3_eco.sha256 $(FLOW_BUILD)/5_3_eco.odb \
-	  $(FLOW_BUILD)/5_2_route.sha256 flow/setup.tcl flow/eco.tcl flow/extract.tcl flow/report.tcl $(SDC_FILES) -- \
+	$(STAGE) $(FLOW_BUILD)/5_3_eco_extract.sha256 $(FLOW_BUILD)/5_3_eco_before_slow.spef \
+	  $(FLOW_BUILD)/5_2_route.sha256 flow/setup.tcl flow/eco_extract.tcl flow/extract.tcl $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_3_eco_extract.log flow/eco_extract.tcl
+	$(STAGE) $(FLOW_BUILD)/5_3_eco.sha256 $(FLOW_BUILD)/5_3_eco.odb \
+	  $(FLOW_BUILD)/5_3_eco_extract.sha256 flow/setup.tcl flow/eco.tcl flow/extract.tcl flow/report.tcl $(SDC_FILES) -- \
+	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
+	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
 
 # FINAL STAGE AND GDS
