@@ -203,6 +203,16 @@ global router's total after its congestion iterations.
      - 4,379 router violations; 131 DRC markers and TM2.c
      - 82,924 / 111,309
      - 3,530 x 2,211
+   * - R11
+     - a2fe7ef
+     - global route, R10 with the low pairs 80 rows up and Metal5 blocked over them (trial, not taken on)
+     - +0.064 placed, -0.112 after the tree, -1.647 on global routes
+     - -35.3 on global routes
+     - +0.033 / +0.030 after the tree, -0.303 / -0.458 on global routes
+     - 45,677
+     - not run
+     - 82,924 / 111,249
+     - 3,530 x 2,211
 
 P6 differs from P5 only in ``flow/ties.tcl``: a port tied to a constant had
 been moved off the net named after it, so the written netlist drove that
@@ -227,10 +237,12 @@ straps off the rails, which was the cause of R1's drop
 every macro and put the pairs in a north band, R4 with all of them there and
 R5 and R6 with the payload and fetch pairs out of it, and R7 to R9 size the
 low streets and freeze that plan (``r4_r6_turned_macros.rst``). R10 takes
-the frozen plan into detailed routing (``r10_route.rst``).
+the frozen plan into detailed routing (``r10_route.rst``). R11 raises the
+low pairs and closes Metal5 over them, judged at global route
+(``r11_low_pairs_raised.rst``).
 
 Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 ``p5_setup_repair.rst``, ``p6_signoff_checks.rst``, ``cts7_groute.rst``,
 ``r1_grid_streets.rst``, ``r1_route_signoff.rst``, ``r2_east_streets.rst``, ``r3_grid_rails.rst``,
 ``r4_r6_turned_macros.rst``, ``r1_supply_short.rst`` (the trace of R1's
-VDD-to-VSS short), ``r10_route.rst``.
+VDD-to-VSS short), ``r10_route.rst``, ``r11_low_pairs_raised.rst``.
