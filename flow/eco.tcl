@@ -8,13 +8,12 @@ set block [ord::get_db_block]
 source flow/extract.tcl
 
 # ROUTER SETTINGS
-# The stage's own numbers unless make passes others: at most ten router
+# The stage's own number unless make passes another: at most ten router
 # iterations, so that a layout whose routing has not converged still ends
-# with a database whose violations can be read, and at most three antenna
-# rounds, each of which routes again.
+# with a database whose violations can be read. Antennas are repaired by the
+# next stage (flow/antenna.tcl).
 set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 10}]
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
-puts "eco: $route_iterations router iterations, $antenna_rounds antenna rounds"
+puts "eco: $route_iterations router iterations"
 
 # FIGURES
 proc timing_figures {} {
@@ -159,70 +158,6 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 set route_args [list -save_guide_updates -verbose 1 -droute_end_iter $route_iterations]
 detailed_route -output_drc $build/reports/5_3_eco_drc.rpt {*}$route_args
 
-# CHECKPOINT
-# The routed database before the antenna rounds, to read or restart from.
-write_db $build/5_3_eco_route.odb
-
-# ANTENNAS
-# Rerouted long nets can break the antenna rules again, so repair and
-# routing alternate for the stage's number of rounds. The diode placer
-# legalizes its diodes before they can join a street's group, and the
-# exclusive street regions then keep out every diode for a gate inside a
-# street: on R10's database 248 of 486 diodes found no site (DPL-0036). The
-# street regions are therefore taken away while diodes are placed and put
-# back afterwards, with the diodes inside a street joining its group.
-proc open_streets {} {
-  set block [ord::get_db_block]
-  set saved {}
-  foreach region [$block getRegions] {
-    if {![string match street_* [$region getName]]} {
-      continue
-    }
-    set group [lindex [$region getGroups] 0]
-    set boxes {}
-    foreach box [$region getBoundaries] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set members {}
-    foreach inst [$group getInsts] {
-      lappend members [$inst getName]
-      $group removeInst $inst
-    }
-    lappend saved [list [$region getName] [$region getRegionType] $boxes [$group getName] $members]
-    odb::dbGroup_destroy $group
-    odb::dbRegion_destroy $region
-  }
-  return $saved
-}
-proc close_streets {saved} {
-  set block [ord::get_db_block]
-  foreach entry $saved {
-    lassign $entry name type boxes group_name members
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType $type
-    foreach box $boxes {
-      odb::dbBox_create $region {*}$box
-    }
-    set group [odb::dbGroup_create $region $group_name]
-    foreach member $members {
-      $group addInst [$block findInst $member]
-    }
-  }
-  join_street_groups
-}
-unset_dont_use sg13g2_antennanp
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  set violations [check_antennas -report_file $build/reports/5_3_eco_antennas_$round.txt]
-  puts "antenna round $round: $violations nets"
-  if {$violations == 0} {
-    break
-  }
-  set streets [open_streets]
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  close_streets $streets
-  global_connect
-  detailed_route -output_drc $build/reports/5_3_eco_drc_$round.rpt {*}$route_args
-}
 set router_after [drt::detailed_route_num_drvs]
 set antennas_after [check_antennas -report_file $build/reports/5_3_eco_antennas.txt]
 global_connect

@@ -2,10 +2,12 @@
 .PHONY: eco
 
 # The routed database is extracted in a session of its own (see
-# flow/eco_extract.tcl). Router iterations and antenna rounds are the
-# stage's settings and part of its key.
+# flow/eco_extract.tcl). Router iterations and antenna rounds are stage
+# settings and part of the stages' keys.
 ECO_ROUTE_ITERATIONS ?= 10
 ECO_ANTENNA_ROUNDS ?= 3
+
+.PHONY: antenna
 
 eco: route
 	$(STAGE) $(FLOW_BUILD)/5_3_eco_extract.sha256 $(FLOW_BUILD)/5_3_eco_before_slow.spef \
@@ -15,8 +17,15 @@ eco: route
 	$(STAGE) $(FLOW_BUILD)/5_3_eco.sha256 $(FLOW_BUILD)/5_3_eco.odb \
 	  $(FLOW_BUILD)/5_3_eco_extract.sha256 flow/setup.tcl flow/eco.tcl flow/extract.tcl flow/report.tcl $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
-	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
+
+antenna: eco
+	$(STAGE) $(FLOW_BUILD)/5_4_antenna.sha256 $(FLOW_BUILD)/5_4_antenna.odb \
+	  $(FLOW_BUILD)/5_3_eco.sha256 flow/setup.tcl flow/antenna.tcl flow/extract.tcl flow/report.tcl $(SDC_FILES) -- \
+	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
+	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_4_antenna.log flow/antenna.tcl
 
 # FINAL STAGE AND GDS
 .PHONY: final gds density-check density-check-bad stream-check-bad
@@ -29,10 +38,10 @@ STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.
               $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 STREAM_TECH := $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map
 
-final: eco
+final: antenna
 	$(STAGE) $(FLOW_BUILD)/6_final.sha256 $(FLOW_BUILD)/6_final.v \
-	  $(FLOW_BUILD)/5_3_eco.sha256 flow/setup.tcl flow/final.tcl $(SDC_FILES) -- \
-	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" ROUTED_STAGE=5_3_eco \
+	  $(FLOW_BUILD)/5_4_antenna.sha256 flow/setup.tcl flow/final.tcl $(SDC_FILES) -- \
+	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" ROUTED_STAGE=5_4_antenna \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
 
 # stream(DEF, LEF files, GDS files, output)

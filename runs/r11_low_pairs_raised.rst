@@ -32,7 +32,12 @@ it had not converged after 4,000 iterations, HPWL swinging between 24 and
 98 m) or the area blocked during the first pass (GPL-0305 again). The
 first pass diverges on R10 as well: the placer reverts to its snapshot at
 iteration 393 with overflow 0.223 (R10) and 412 with 0.188 (R11), and
-legalization does the rest. That was not traced.
+legalization does the rest. One probe on R10's grid database, with the
+street blockages taken away before the placer and the wrapper cells held
+as in the stage, ran to its end without divergence but stayed at overflow
+0.100 for over 2,000 iterations while the wire length grew to 61 m (R10's
+snapshot: 5.9 m), so the blockages are not the only cause. The cause was not
+traced further.
 
 Results
 -------
