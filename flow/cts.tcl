@@ -33,6 +33,19 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -distance_between_buffers 100 -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
   -repair_clock_nets -apply_ndr none
 
+# LONG CLOCK WIRES
+# The tree builder's last level of u_mbist's gated clock drove seven
+# registers spread over 1,259 and 1,507 um, and sign-off read 1,075.9 ps
+# (R10) and 1,007.2 ps (R10E) of slew at the typical corner on those 11
+# clock pins, against 150 ps. Sink clustering with a 100 um diameter did not
+# change those nets. The register tree's wires are buffered to 400 um before
+# the macro branch is built, so that the macros' delay cells below see the
+# final register arrivals. On R10's placement this put 70 buffers on 40
+# nets, left setup after the tree at -0.485 ns, and gave a macro advance of
+# 1.821 ns slow and 0.561 ns fast. Run after the macro branch instead, it
+# buffered the branch too and the fast advance fell to 0.501 ns.
+repair_clock_nets -max_wire_length 400
+
 # MACRO CLOCK BRANCH
 # The branch starts at the clock port, beside the register tree's root
 # buffer. Sink clustering is left off here, because characterization for a
