@@ -193,7 +193,10 @@ as ``test=NAME`` of the top-level testbench.
        pair R90); the global route overflow map of runs R4 to R6. Open:
        with every strip stacked, 60% of the Metal5 tracks over a macro are
        taken, global routing still sends wires across, and run R10's router
-       left 4,476 Metal5 shorts there (``runs/r10_route.rst``).
+       left 4,476 Metal5 shorts there (``runs/r10_route.rst``), 3,324
+       of its violations over ``u_enc_pay0``. Closing Metal5 over the low
+       pairs did not keep global routing off them (run R11,
+       ``runs/r11_low_pairs_raised.rst``).
    * - F4
      - Later change. With the payload and fetch pairs at the east end of the
        band, the AXI write pins fell under the coefficient and precinct

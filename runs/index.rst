@@ -203,6 +203,16 @@ global router's total after its congestion iterations.
      - 4,379 router violations; 131 DRC markers and TM2.c
      - 82,924 / 111,309
      - 3,530 x 2,211
+   * - R10E
+     - a2fe7ef
+     - R10's routed database through the ECO and antenna stages (3 router passes each), final, GDS, fill, sign-off
+     - -8.584 routed and repaired (typical -2.924)
+     - -5,438 (sign-off)
+     - met / -0.008 routed and repaired
+     - 38,227 (R10's)
+     - 4,254 shorts in sign-off's routing check; 471 DRC markers and TM2.c; 179 LVS shorts
+     - 82,924 / 112,015 logic cells
+     - 3,530 x 2,211
    * - R11
      - a2fe7ef
      - global route, R10 with the low pairs 80 rows up and Metal5 blocked over them (trial, not taken on)
@@ -237,7 +247,9 @@ straps off the rails, which was the cause of R1's drop
 every macro and put the pairs in a north band, R4 with all of them there and
 R5 and R6 with the payload and fetch pairs out of it, and R7 to R9 size the
 low streets and freeze that plan (``r4_r6_turned_macros.rst``). R10 takes
-the frozen plan into detailed routing (``r10_route.rst``). R11 raises the
+the frozen plan into detailed routing (``r10_route.rst``). R10E takes R10's routed
+database through the ECO and antenna stages to sign-off (``r10e_eco.rst``).
+R11 raises the
 low pairs and closes Metal5 over them, judged at global route
 (``r11_low_pairs_raised.rst``).
 
@@ -245,4 +257,4 @@ Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 ``p5_setup_repair.rst``, ``p6_signoff_checks.rst``, ``cts7_groute.rst``,
 ``r1_grid_streets.rst``, ``r1_route_signoff.rst``, ``r2_east_streets.rst``, ``r3_grid_rails.rst``,
 ``r4_r6_turned_macros.rst``, ``r1_supply_short.rst`` (the trace of R1's
-VDD-to-VSS short), ``r10_route.rst``, ``r11_low_pairs_raised.rst``.
+VDD-to-VSS short), ``r10_route.rst``, ``r10e_eco.rst``, ``r11_low_pairs_raised.rst``.

@@ -14,40 +14,45 @@ edge.
 
 ![placed layout](doc/layout_placed.png)
 
-**Status: not signed off.** Run R10 (RTL a2fe7ef, the frozen split plan,
-built with `make` up to global routing, route stage of c599805) is the first
-layout of the turned-macro floorplan taken through detailed routing, fill,
-GDS and sign-off's timing, electrical, antenna, drop, routing, DRC and LVS checks. The router ended at
-4,379 violations after 13 iterations, almost all Metal5 shorts over the
-macros, where the SRAM grid's via stacks take 60% of the tracks. Nothing was
-repaired after global routing on R10, so its slack rows measure the
-unrepaired layout; the scripted ECO stage repaired it by estimate but
-stopped in its detailed route (`runs/r10_route.rst`). Rows that name R1 come
-from the first floorplan's full sign-off run. The picture is R9's placement,
-which R10 repeats to the last digit. Figures are from commit f175a1f and
-earlier, as each row names.
+**Status: not signed off.** The turned-macro floorplan (frozen split plan,
+RTL a2fe7ef) does not route: run R10's router ended at 4,379 violations,
+almost all Metal5 shorts over the macros (3,324 over `u_enc_pay0` alone),
+where the SRAM grid's via stacks take 60% of the tracks. Run R10E then took
+R10's routed database through the scripted ECO and antenna stages, the final
+stage, GDS, fill and a full sign-off run, the first time those stages ran to
+their end (`runs/r10e_eco.rst`): hold, antennas and the electrical limits
+improve, but setup and recovery get worse, because the repairs are rerouted
+round the same congestion. Its sign-off (`signoff run --record`, which
+wrote `runs/signoff.csv`) ends SIGNOFF OPEN: 22 checks pass; routing,
+antenna, drc, lvs, slack, clocks and electrical are open, each a row of
+`signoff/pending`. Run R11 raised the low pairs and closed Metal5
+over them, judged at global route: better slack, more overflow, not taken
+on (`runs/r11_low_pairs_raised.rst`). Rows that name R1 come from the first
+floorplan's full sign-off run. The picture is R9's placement, which R10
+repeats to the last digit. Figures are from commit 7c43e59 and earlier, as
+each row names; R10E's sign-off ran on the stage scripts of b2a3a88.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| global route overflow | 0 | 38,227 with the stage's adjustments (R9, R10); 3,592 on the raw tracks (trial on R9's database); R6: 30,695; R1: 74,644 | R9, R10 |
-| `core_clk` setup, slow corner | 0 | -0.485 ns after the tree, -3.721 ns on global routes, -7.104 ns routed with no repair (`u_dec_hlift`, 2,031 endpoints); -0.453 ns by the ECO stage's estimate | R10 sign-off, R10 ECO stage |
-| hold, slow and fast corners | 0 | +0.084 and -0.042 ns after the tree; -0.600 and -1.098 ns routed with no repair; +0.030 ns by the ECO stage's estimate | R10 sign-off, R10 ECO stage |
+| global route overflow | 0 | 38,227 with the stage's adjustments (R9, R10); 3,592 on the raw tracks (trial on R9's database); R6: 30,695; R1: 74,644; 45,677 with the low pairs raised (R11 trial) | R9, R10, R11 |
+| `core_clk` setup, slow corner | 0 | -0.485 ns after the tree, -3.721 ns on global routes, -7.104 ns routed with no repair (`u_dec_hlift`, 2,031 endpoints), -8.584 ns after the ECO and antenna stages (1,975 endpoints; -0.453 ns was the resizer's estimate before rerouting) | R10, R10E sign-off |
+| hold, slow and fast corners | 0 | +0.084 and -0.042 ns after the tree; -0.600 and -1.098 ns routed with no repair; met and -0.008 ns (one endpoint) after the ECO and antenna stages | R10, R10E sign-off |
 | macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | 1.449 ns, 0.583 ns | R9 clock tree |
 | street mouths | at most 80% of the adjusted Metal2 and Metal4 tracks | every mouth within (coefficient street 515 nets against 571) | `make check-floorplan` on R9 |
-| router violations, shorts | 0 | 4,379 after 13 iterations, nearly all Metal5 shorts over the macros, 220 shorts with a supply in the router's report (R10); R1: 99,759 after 5 iterations | R10 route stage, R1 |
-| antenna | no violation | 1,201 nets (no repair round) | R10 sign-off |
+| router violations, shorts | 0 | 4,379 after 13 iterations, nearly all Metal5 shorts over the macros (R10); sign-off's routing check after the ECO and antenna stages: 4,254 shorts, 7,599 markers, 4,517 of them over `u_enc_pay0` and `u_dec_line3` (R10E); R1: 99,759 after 5 iterations | R10 route stage, R10E sign-off, R1 |
+| antenna | no violation | 111 nets after one antenna round (2,018 diodes); 1,201 unrepaired (R10) | R10E sign-off, R10 sign-off |
 | static drop, five taps a rail | at most 1.6% | 1.10% VDD, 1.25% VSS on the rebuilt grid (R1: 20.0% and 21.3%) | R10 sign-off (ir) |
-| DRC, LVS | no marker, clean | DRC: 131 width and spacing markers and TM2.c (R1: 10,280); LVS: 57 shorts, VDD with VSS among them | R10 sign-off (drc, lvs) |
+| DRC, LVS | no marker, clean | DRC: 471 width, spacing and via markers and TM2.c (R10 unrepaired: 131; R1: 10,280); LVS: 179 shorts, VDD with VSS among them (R10: 57) | R10E sign-off (drc, lvs) |
 | density after fill | every layer and window | every rule passes but TM2.c, which is the chip's (see below) | `make density-check` on R1 |
-| logic checks on the final netlist | pass | gatesim, equiv, rtl, structure, crossings pass | R1 sign-off |
-| scan shift and capture, BIST, four-state run | pass | shift: 16 chains, no mismatch; capture: 8 patterns, 145,547 bits, no mismatch; BIST with a stuck-at and a coupling fault per macro size sets only that macro's bit | own checks on R1's netlist |
-| decap, spares | at least 5%; about 2% with a group within 150 um | 5.50% (R1); 1,971 spare gates in 219 groups, 1.81% (R9 spare stage) | R1, R9 |
+| logic checks on the final netlist | pass | gatesim, equiv, rtl, structure, crossings pass | R10E sign-off |
+| scan shift and capture, BIST, four-state run | pass | shift: 16 chains, no mismatch; capture: 8 patterns, 138,748 chain bits and 2,664 output bits, no mismatch; BIST with a stuck-at and a coupling fault per macro size sets only that macro's bit; four-state run passes (their bad-input cases last ran on R1's netlist) | own checks on R10E's final netlist |
+| decap, spares | at least 5%; about 2% with a group within 150 um | 5.42%; 1,971 spare gates in 219 groups, 1.76%, 96 logic cells without a group within 150 um | own checks on R10E's final database |
 | encoder cycles a precinct | at most 473 (requirements: 320) | 383.5 | bench `test=workload` |
 | decoder cycles a precinct | at most 473 (requirements: 256) | 306 | bench `test=workload` |
 | input backlog at 1080p60 | at most 1,024 beats | 610 (judged by the bench) | bench `test=cea1080` |
 | output lag at display timing | 0 beats with a 2,048-cycle lead | 15 | bench `test=cea1080` |
 | cells | about 31,000; sign-off's bar 93,000 | 82,924 synthesized without ABC's buffers, which synthesis now removes; 111,309 after the spare stage | synthesis of a2fe7ef, R9 |
-| utilization, aspect | 52%, about 1.6:1 | 51.6% placed, 1.60 (3,530.40 x 2,211.30 um) | `make check-floorplan` on R9 |
+| utilization, aspect | 52%, about 1.6:1 | 51.6% placed (R9), 56.2% final against the floorplan check's 48% to 56% (R10E), 1.60 (3,530.40 x 2,211.30 um) | `make check-floorplan` on R9, own check on R10E's final database |
 | coverage | 90% lines and branches | 99.86% and 99.49% | `make check` on a clean clone of aa38cb0 |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | `make check` on a clean clone of aa38cb0 |
 
@@ -73,7 +78,8 @@ Closed:
   floorplan), and `enc_vlift` closes the bubble that held the input backlog
   at 1,101 beats.
 - Constraints for `func`, `scan_shift` and `mbist`, and the flow stages from
-  synthesis to detailed routing, final stage, GDS stream and fill, and the
+  synthesis to detailed routing, the post-route ECO and antenna stages
+  (run to their end on R10E), final stage, GDS stream and fill, and the
   hand-off views (GDS, LEF with the taps as supply pins, Liberty per corner,
   netlist, SPEF, SDC, pin order) with their check.
 - The floorplan of turned macros: two variants taken to global route side by
@@ -87,13 +93,19 @@ Closed:
 Open (each a row of `signoff/pending` unless noted):
 
 - Routing. R10's router leaves 4,379 violations, Metal5 shorts over the
-  macros on the wires that global routing sent across them, and global
-  routing overflows by 38,227 with the stage's adjustments. Blocking Metal5
-  over the macros moves the load to Metal3 (56,222 overflow), so the
-  macros have to move apart.
-- The ECO stage stops in its detailed route with DRT-1010 on 11 nets at the
-  south-edge pins (not traced), so slack, slew, capacitance, clock slew and
-  antennas stand at R10's unrepaired figures.
+  macros on the wires that global routing sent across them (3,324 over
+  `u_enc_pay0`), and global routing overflows by 38,227 with the stage's
+  adjustments. Closing Metal5 over every macro moved the load to Metal3
+  (56,222); raising the low pairs and closing Metal5 over them alone (R11)
+  gave 45,677, with the units split across the two passages into the east
+  part of the core. The next change has to hold the units that work with
+  the east macros inside that part and every other unit out of it.
+- Slack, electrical limits, clock-pin slew and antennas stand at R10E's
+  figures: the ECO stage repairs by estimate, and rerouting on a layout
+  that overflows undoes the setup repair. The clock-pin slew fix in the
+  clock tree stage (7c43e59) has not been routed.
+- Final utilization (56.2%) and spare reach (96 cells) on R10E's final
+  database.
 - TM2.c is the chip's (`tool:` row).
 - Size: 82,924 cells against about 31,000; `dec_hlift` alone is 27,422.
 - Throughput against the requirements' periods (320 and 256 cycles) and the
@@ -101,7 +113,9 @@ Open (each a row of `signoff/pending` unless noted):
 - Four mutant survivors that change no port in any bench run, and a control
   survivor (`enc_group`'s busy flag) that no port can show (see the
   testbench notes); not a pending row, since both bars are met.
-- The clean-checkout `make signoff` has not been run since R1.
+- The clean-checkout `make signoff` has not been run since R1; R10E's stages
+  ran by hand with 3 router passes and one antenna round (the stages'
+  defaults are 10 and 3).
 - Weakness: stall runs of the bench with seeds other than the committed
   ones fail the write-port hold check on `smooth_1920x4` and
   `budget_min_512x4`, on unchanged RTL, because those frames fit in the
@@ -125,7 +139,7 @@ placed database.
 Other targets: `make model` (vertical lifting proof and 1080p60 cycle
 model), `make cases` (regenerates `tests/cases`), the flow stages `make synth`,
 `floorplan`, `scan`, `power`, `place`, `cts`, `spares`, `groute`, `route`,
-`eco`, `final` and `gds`, `make views` (hand-off views), `make picture`, and the own
+`eco`, `antenna`, `final` and `gds`, `make views` (hand-off views), `make picture`, and the own
 checks `make check-floorplan`, `check-grid`, `scan-sim`, `scan-capture-sim`,
 `bist-sim`, `xprop-sim`, `check-spares`, `check-decap`, `density-check` and
 `check-views` (each with a `-bad` target
