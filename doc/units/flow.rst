@@ -2,14 +2,14 @@ Implementation flow
 ===================
 
 The block is synthesized by OpenROAD-flow-scripts and then taken through our
-own OpenROAD stages: floorplan, scan flops, power grid, placement, clock tree
-and global route. Each
+own OpenROAD stages: floorplan, scan flops, power grid, placement, clock tree,
+spare gates, global route, detailed route, post-route ECO, antenna repair and
+the final stage. Each
 stage starts from the database of the stage before it and writes its own
 under ``build/bixbyite_wfs/``. The make targets are ``synth``,
-``floorplan``, ``scan``, ``power``, ``place``, ``cts`` and ``groute``, each
-depending on the one before. ``spares`` (spare gate groups, from the
-placement) stands beside them and is not yet in the chain to the clock
-tree.
+``floorplan``, ``scan``, ``power``, ``place``, ``cts``, ``spares``,
+``groute``, ``route``, ``eco``, ``antenna``, ``final`` and ``gds``, each
+depending on the one before.
 
 .. list-table::
    :header-rows: 1
@@ -563,16 +563,58 @@ and 0.15 on Metal4 and Metal5, which keeps Metal2 free for pin access and
 speeds up detailed routing; the floorplan check reads the same numbers for
 the street mouths. Congestion is allowed through, and the extra congestion
 iterations are capped at 15, because each takes close to a minute on this
-block. Timing is reported on global-route parasitics, and then slew,
-capacitance, setup and hold are repaired on them with the test controls
-free, each step legalized and followed by an incremental global route of
-the nets it moved. Antennas are checked but not repaired before detailed
-routing. The stage writes ``5_1_groute_timing.txt``,
-``5_1_groute_repaired_timing.txt``, ``5_1_groute_modes.txt``,
+block. Timing is reported on global-route parasitics and by mode, antennas
+are checked, and the stage ends there: the repair that once followed never
+ended on the congested grid (85 minutes on R9, over 40 on R10) and moved to
+the ECO stage after detailed routing. The stage writes
+``5_1_groute_timing.txt``, ``5_1_groute_modes.txt``,
 ``5_1_groute_congestion.rpt`` (the overflowing gcells) and
-``5_1_groute_antennas.txt``. The repair has not yet run to its end on any
-run: it was stopped after 30 minutes on R7 and 85 on R9
-(``runs/r4_r6_turned_macros.rst``).
+``5_1_groute_antennas.txt``.
+
+Detailed route and post-route stages
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - database
+     - work
+   * - ``route``
+     - ``flow/route.tcl``, ``decap.tcl``, ``extract.tcl``
+     - ``5_2_route.odb``
+     - decap to 5.5% of the standard-cell area, detailed route (12
+       iterations), router shorts with a supply counted, extraction per
+       corner and timing
+   * - ``eco``
+     - ``flow/eco_extract.tcl``, ``flow/eco.tcl``
+     - ``5_3_eco.odb``
+     - extraction in a session of its own, ``repair_design``, setup and
+       hold repair, legalization with the old cells locked, wires removed
+       from the touched nets, incremental global route, detailed route
+       (``ECO_ROUTE_ITERATIONS``, 10), before and after summary
+   * - ``antenna``
+     - ``flow/antenna.tcl``
+     - ``5_4_antenna.odb``
+     - diode repair and detailed route for ``ECO_ANTENNA_ROUNDS`` (3) rounds,
+       the street regions lifted while diodes are placed, extraction and
+       timing
+   * - ``final``, ``gds``
+     - ``flow/final.tcl``, ``stream.py``, ``fill.py``
+     - ``6_final.odb``, ``6_final.gds``
+     - fill cells, DEF and netlist, GDS stream, metal and active fill
+
+Three traps met on this block shaped the post-route stages (run records
+``r10_route.rst`` and ``r10e_eco.rst``). Extraction reorders every net's
+wire in the database, and a detailed route in the same session then stops
+with DRT-1010 on pin nets, so the ECO stage extracts in a session of its
+own and reads the SPEF files. ``repair_antennas`` legalizes its diodes
+before they can join a street's group, so the exclusive street regions are
+lifted while it runs and restored afterwards. While the block overflows,
+the global router marks the guides it saves for the diodes as congested and
+the detailed router refuses them (DRT-0352), so the diodes' nets are routed
+inside an incremental global route session that lets congestion through.
 
 Clock tree and global route results
 -----------------------------------
@@ -782,15 +824,15 @@ repair):
 
 Open items of these stages:
 
-* The grid's via bars under the Metal5 straps block all vertical routing
-  every 18.9 um. Until they are split, global route cannot converge and the
-  timing above says little.
+* The turned-macro floorplan does not route: R10's router left 4,379
+  violations, Metal5 shorts over ``u_enc_pay0`` and ``u_dec_line3`` above
+  all, and the ECO stage's setup repair is undone by rerouting on that
+  layout (R10E, ``runs/r10e_eco.rst``).
+* The global placer diverges on this block and keeps its snapshot at
+  overflow 0.19 to 0.22, leaving the rest to legalization (R10, R11); the
+  cause was not traced.
 * The register tree is 4.2 ns long at the slow corner, mostly buffer chains
   at 100 um spacing. A trial at 250 um gave a mean arrival of 3.45 ns with
   the same spread (3.02 to 4.05 ns), and was not taken further.
-* No repair runs after global route. Once congestion is solved the stage
-  needs ``repair_design`` and ``repair_timing`` on global-route parasitics,
-  as long wires like the ``wr_wdata`` drivers show.
-* Antenna repair is limited to one round, and its reroute is too slow on the
-  present grid to finish the stage.
-* The AXI write data outputs miss setup by 0.28 ns after the tree.
+* The clock tree stage buffers the register tree's wires to 400 um
+  (7c43e59); no routed run has used it yet.
