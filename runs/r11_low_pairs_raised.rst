@@ -36,7 +36,10 @@ legalization does the rest. One probe on R10's grid database, with the
 street blockages taken away before the placer and the wrapper cells held
 as in the stage, ran to its end without divergence but stayed at overflow
 0.100 for over 2,000 iterations while the wire length grew to 61 m (R10's
-snapshot: 5.9 m), so the blockages are not the only cause. The cause was not
+snapshot: 5.9 m), so the blockages are not the only cause. A second probe
+with the blockages kept and the wrapper cells free (not held at their
+seeds) diverged as well, at iteration 410, and kept its snapshot at
+overflow 0.142: the held seeds are not the cause either. The cause was not
 traced further.
 
 Results
