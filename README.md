@@ -29,8 +29,9 @@ antenna, drc, lvs, slack, clocks and electrical are open, each a row of
 over them, judged at global route: better slack, more overflow, not taken
 on (`runs/r11_low_pairs_raised.rst`). Rows that name R1 come from the first
 floorplan's full sign-off run. The picture is R9's placement, which R10
-repeats to the last digit. Figures are from commit 7c43e59 and earlier, as
-each row names; R10E's sign-off ran on the stage scripts of b2a3a88.
+repeats to the last digit. Each row names its run: R10E's figures were
+recorded in e4090e5 (its stages are those of b2a3a88, RTL a2fe7ef), R11's
+in 81356d7, and older rows in earlier commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,9 +42,9 @@ each row names; R10E's sign-off ran on the stage scripts of b2a3a88.
 | street mouths | at most 80% of the adjusted Metal2 and Metal4 tracks | every mouth within (coefficient street 515 nets against 571) | `make check-floorplan` on R9 |
 | router violations, shorts | 0 | 4,379 after 13 iterations, nearly all Metal5 shorts over the macros (R10); sign-off's routing check after the ECO and antenna stages: 4,254 shorts, 7,599 markers, 4,517 of them over `u_enc_pay0` and `u_dec_line3` (R10E); R1: 99,759 after 5 iterations | R10 route stage, R10E sign-off, R1 |
 | antenna | no violation | 111 nets after one antenna round (2,018 diodes); 1,201 unrepaired (R10) | R10E sign-off, R10 sign-off |
-| static drop, five taps a rail | at most 1.6% | 1.10% VDD, 1.25% VSS on the rebuilt grid (R1: 20.0% and 21.3%) | R10 sign-off (ir) |
+| static drop, five taps a rail | at most 1.6% | 1.10% VDD, 1.25% VSS on the rebuilt grid (R1: 20.0% and 21.3%) | R10 and R10E sign-off (ir) |
 | DRC, LVS | no marker, clean | DRC: 471 width, spacing and via markers and TM2.c (R10 unrepaired: 131; R1: 10,280); LVS: 179 shorts, VDD with VSS among them (R10: 57) | R10E sign-off (drc, lvs) |
-| density after fill | every layer and window | every rule passes but TM2.c, which is the chip's (see below) | `make density-check` on R1 |
+| density after fill | every layer and window | every rule passes but TM2.c, which is the chip's (see below) | R10E sign-off (drc, the kit's density deck); `make density-check` on R1 |
 | logic checks on the final netlist | pass | gatesim, equiv, rtl, structure, crossings pass | R10E sign-off |
 | scan shift and capture, BIST, four-state run | pass | shift: 16 chains, no mismatch; capture: 8 patterns, 138,748 chain bits and 2,664 output bits, no mismatch; BIST with a stuck-at and a coupling fault per macro size sets only that macro's bit; four-state run passes (their bad-input cases last ran on R1's netlist) | own checks on R10E's final netlist |
 | decap, spares | at least 5%; about 2% with a group within 150 um | 5.42%; 1,971 spare gates in 219 groups, 1.76%, 96 logic cells without a group within 150 um | own checks on R10E's final database |
