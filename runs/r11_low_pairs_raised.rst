@@ -95,16 +95,50 @@ of the block through two horizontal passages, below the low pairs and
 between them and the band, and the placer splits big units across it: in
 R11, 549 of the crossing nets are internal to ``u_dec_unpack`` and 310 to
 ``u_dec_hlift`` (R10: 450 internal to ``u_dec_vlift``, 273 to
-``u_enc_payload``, 269 to ``u_dec_hlift``). Raising the pairs moved the
-payload and AXI write units east, as intended, but the decoder's
-unpacker took their place across the line.
+``u_enc_payload``, 269 to ``u_dec_hlift``). The share of each unit's cell
+area placed east of the line, read from the placed databases, shows where
+the units went:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - R10
+     - R11
+   * - ``u_enc_payload``
+     - 50%
+     - 3%
+   * - ``u_enc_axi_write``
+     - 25%
+     - 3%
+   * - ``u_dec_axi_read``
+     - 30%
+     - 31%
+   * - ``u_dec_fetch``
+     - 100%
+     - 100%
+   * - ``u_dec_unpack``
+     - 15%
+     - 89%
+   * - ``u_dec_hlift``
+     - 13%
+     - 9%
+   * - ``u_enc_pack``
+     - 18%
+     - 2%
+
+The larger area below the low pairs did not draw the payload and AXI write
+units there: they moved west of the line, and the decoder's unpacker filled
+the area instead, with 11% of it left west of the line.
 
 Conclusion
 ----------
 
 R11 is not taken on. Raising the low pairs alone trades the crossing over
 ``u_enc_pay0`` for crossings through the two passages, and the street
-mouth budget then fails. The east peninsula formed by the low pairs, the
+mouth budget then fails. Left to the placer, the area below the low pairs
+goes to whichever unit the wire length favours (here the unpacker), not to
+the units that serve the low pairs. The east peninsula formed by the low pairs, the
 precinct and coefficient pairs and the east edge needs the units that work
 with its memories (payload, AXI write, fetch, AXI read, the coefficient
 side of ``u_dec_hlift``) held inside it and every other unit held out of
