@@ -223,6 +223,16 @@ global router's total after its congestion iterations.
      - not run
      - 82,924 / 111,249
      - 3,530 x 2,211
+   * - R12
+     - a2fe7ef
+     - global route, R11 with the AXI units moved below the low pairs and seven other units mirrored west after global placement (trial, not taken on)
+     - -0.694 placed, -2.714 after the tree
+     - -158.4 after the tree
+     - +0.083 / +0.026 after the tree
+     - 266,126
+     - not run
+     - 82,924 / not read
+     - 3,530 x 2,211
 
 P6 differs from P5 only in ``flow/ties.tcl``: a port tied to a constant had
 been moved off the net named after it, so the written netlist drove that
@@ -251,7 +261,7 @@ the frozen plan into detailed routing (``r10_route.rst``). R10E takes R10's rout
 database through the ECO and antenna stages to sign-off (``r10e_eco.rst``).
 R11 raises the
 low pairs and closes Metal5 over them, judged at global route
-(``r11_low_pairs_raised.rst``).
+(``r11_low_pairs_raised.rst``, with trial R12).
 
 Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 ``p5_setup_repair.rst``, ``p6_signoff_checks.rst``, ``cts7_groute.rst``,

@@ -145,6 +145,28 @@ side of ``u_dec_hlift``) held inside it and every other unit held out of
 it, which the global placer did not accept as a region on this block.
 Placing them by an own seed, as the wrappers are, is the next step to try.
 
+Trial R12: the units moved by script after placement
+-----------------------------------------------------
+
+R12 is R11 (same floorplan and Metal5 obstruction, clock tree stage of
+7c43e59) with one change in the placement stage, not committed: after
+global placement the payload, AXI write, fetch and AXI read units were
+mapped into the area below the low pairs (2nd to 98th percentile of their
+spread, linearly, order kept), and the cells of seven other units
+(``u_dec_unpack``, ``u_dec_hlift``, ``u_enc_pack``, ``u_dec_vlift``,
+``u_enc_rate``, ``u_enc_group``, ``u_enc_hlift``) that lay east of the line
+and below the low pairs' tops were mirrored to its west side (5,725 and
+5,706 cells). Legalization then moved cells up to 711 um.
+
+The units went where they were sent (payload, AXI write and fetch 100%
+east of the line, AXI read 98%), but the result is far worse: setup -0.694
+ns placed and -2.714 ns after the tree (``u_dec_unpack``, 142 endpoints),
+and global route overflow 266,126 (Metal2 53,135, Metal3 105,008, Metal4
+56,314, Metal5 51,669), setup -5.166 ns on global routes, and global
+wire length up from 21.6 m (R11) to 25.0 m. Moving cells after placement breaks the locality the placer
+built, and legalization piles the moved cells up. Not taken on; the units
+have to be placed where they belong by the placer itself.
+
 Not checked on R11: no detailed route, extraction or sign-off check; the
 slack is OpenROAD's estimate from global routes.
 
