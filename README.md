@@ -99,7 +99,8 @@ Open (each a row of `signoff/pending` unless noted):
   adjustments. Closing Metal5 over every macro moved the load to Metal3
   (56,222); raising the low pairs and closing Metal5 over them alone (R11)
   gave 45,677, with the units split across the two passages into the east
-  part of the core. The next change has to hold the units that work with
+  part of the core; moving the units there by script after placement (R12)
+  gave 266,126. The next change has to hold the units that work with
   the east macros inside that part and every other unit out of it.
 - Slack, electrical limits, clock-pin slew and antennas stand at R10E's
   figures: the ECO stage repairs by estimate, and rerouting on a layout
