@@ -110,6 +110,67 @@ foreach entry $unseeded {
   set pin [[$macro findITerm A_CLK] getBBox]
   $inst setLocation [expr {[$pin xMax] + 10 * $dbu}] [$pin yMin]
 }
+# The seeds stack: a macro's pins lie within about 50 um of its pin edge,
+# so each street's 500 to 600 seeds stood in one 50 um bin, 14,900 um2 of
+# held cells on 2,500 um2. The global placer read that excess as overflow
+# it could never remove, stalled near 0.10 overflow while its penalty grew,
+# and reverted to a snapshot or failed (runs R10 to R13). Each street's
+# seeds are therefore packed into legal rows before the placer runs: in
+# order of their seed's height, each cell takes the nearest row with room
+# on its macro's side of the street, filled outward from the macro.
+set row_h [expr {round(3.78 * $dbu)}]
+set site_w [expr {round(0.48 * $dbu)}]
+set core [$block getCoreArea]
+array set row_orient {}
+foreach row [$block getRows] {
+  set row_orient([expr {round(double([lindex [$row getOrigin] 1] - [$core yMin]) / $row_h)}]) [$row getOrient]
+}
+foreach street $streets {
+  lassign $street name box members
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {[$core xMin] + int(ceil(double($x0 - [$core xMin]) / $site_w)) * $site_w}]
+  set x1 [expr {[$core xMin] + int(floor(double($x1 - [$core xMin]) / $site_w)) * $site_w}]
+  set xm [expr {[$core xMin] + (($x0 + $x1) / 2 - [$core xMin]) / $site_w * $site_w}]
+  set r_lo [expr {int(ceil(double($y0 - [$core yMin]) / $row_h))}]
+  set r_hi [expr {int(floor(double($y1 - [$core yMin]) / $row_h)) - 1}]
+  array unset fill
+  set order {}
+  foreach inst $members {
+    lappend order [list $inst {*}[$inst getLocation]]
+  }
+  set placed 0
+  foreach entry [lsort -integer -index 2 $order] {
+    lassign $entry inst sx sy
+    set width [[$inst getMaster] getWidth]
+    set side [expr {$sx < $xm ? "w" : "e"}]
+    set room [expr {$side eq "w" ? $xm - $x0 : $x1 - $xm}]
+    set r0 [expr {round(double($sy - [$core yMin]) / $row_h)}]
+    set r0 [expr {min(max($r0, $r_lo), $r_hi)}]
+    set done 0
+    for {set d 0} {$d <= $r_hi - $r_lo && !$done} {incr d} {
+      foreach r [list [expr {$r0 - $d}] [expr {$r0 + $d}]] {
+        if {$r < $r_lo || $r > $r_hi} {
+          continue
+        }
+        set used [expr {[info exists fill($r,$side)] ? $fill($r,$side) : 0}]
+        if {$used + $width <= $room} {
+          set fill($r,$side) [expr {$used + $width}]
+          set y [expr {[$core yMin] + $r * $row_h}]
+          set x [expr {$side eq "w" ? $x0 + $used : $x1 - $used - $width}]
+          $inst setLocation $x $y
+          $inst setOrient $row_orient($r)
+          set done 1
+          incr placed
+          break
+        }
+      }
+    }
+    if {!$done} {
+      error "street $name: no row with room for [$inst getName]"
+    }
+  }
+  puts "street $name: [llength $members] seeds packed into legal rows"
+}
 foreach street $streets {
   foreach inst [lindex $street 2] {
     $inst setPlacementStatus FIRM
@@ -128,6 +189,7 @@ foreach street $streets {
   lassign $street name box members
   lappend blockages [odb::dbBlockage_create $block {*}$box]
 }
+
 global_placement -density 0.50
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage

@@ -181,9 +181,13 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # Every crossing of a macro's supply strip with a TopMetal1 strap of its net
-# gets a stack (Via4, a Metal5 pad, TopVia1).
+# gets a stack (Via4, a Metal5 pad, TopVia1). Filled to the strip's height,
+# each stack's Metal5 pad was 2.81 um tall, and the pads closed 1,102 of the
+# 1,868 Metal5 tracks across u_enc_pay0 (59%, on run R13's grid), the only
+# layer over a macro, where run R10's router left its shorts. One row of
+# cuts a stack keeps the pads to the TopVia1 row and its enclosure.
 define_pdn_grid -name sram -macro -cells $sram_macros -grid_over_boundary
-add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1} -max_rows 1
 
 pdngen
 

@@ -233,6 +233,36 @@ global router's total after its congestion iterations.
      - not run
      - 82,924 / not read
      - 3,530 x 2,211
+   * - R13b
+     - a2fe7ef
+     - global route, east fence by two placement passes (trial, not taken on)
+     - -0.208 placed, -0.863 after the tree, -5.622 on global routes
+     - -237.7 on global routes
+     - +0.092 / +0.028 after the tree, +0.008 / -0.137 on global routes
+     - 94,244
+     - not run
+     - 82,924 / not read
+     - 3,530 x 2,211
+   * - R13c
+     - a2fe7ef
+     - global route, R10 with the wrapper seeds packed into legal rows (four threads)
+     - -0.199 placed, -0.071 after the tree, -3.813 on global routes
+     - -1,566 on global routes
+     - +0.039 / +0.023 after the tree, -0.304 / -0.456 on global routes
+     - 41,138
+     - not run
+     - 82,924 / not read
+     - 3,530 x 2,211
+   * - R14
+     - a2fe7ef
+     - R13c with one row of cuts in the SRAM grid's stacks; global route (eight threads), then detailed routing in the main build folder
+     - -0.199 placed, -0.071 after the tree, -4.312 on global routes
+     - -2,049 on global routes
+     - +0.039 / +0.023 after the tree, -0.297 / -0.443 on global routes
+     - 37,192
+     - see ``r13_r14_seeds_and_stacks.rst``
+     - 82,924 / not read
+     - 3,530 x 2,211
 
 P6 differs from P5 only in ``flow/ties.tcl``: a port tied to a constant had
 been moved off the net named after it, so the written netlist drove that
@@ -261,10 +291,14 @@ the frozen plan into detailed routing (``r10_route.rst``). R10E takes R10's rout
 database through the ECO and antenna stages to sign-off (``r10e_eco.rst``).
 R11 raises the
 low pairs and closes Metal5 over them, judged at global route
-(``r11_low_pairs_raised.rst``, with trial R12).
+(``r11_low_pairs_raised.rst``, with trial R12). R13 finds why the global
+placer stalled (stacked wrapper seeds) and tries an east fence, and R14
+thins the SRAM grid's stacks over the macros
+(``r13_r14_seeds_and_stacks.rst``).
 
 Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 ``p5_setup_repair.rst``, ``p6_signoff_checks.rst``, ``cts7_groute.rst``,
 ``r1_grid_streets.rst``, ``r1_route_signoff.rst``, ``r2_east_streets.rst``, ``r3_grid_rails.rst``,
 ``r4_r6_turned_macros.rst``, ``r1_supply_short.rst`` (the trace of R1's
-VDD-to-VSS short), ``r10_route.rst``, ``r10e_eco.rst``, ``r11_low_pairs_raised.rst``.
+VDD-to-VSS short), ``r10_route.rst``, ``r10e_eco.rst``, ``r11_low_pairs_raised.rst``,
+``r13_r14_seeds_and_stacks.rst``.
