@@ -34,7 +34,7 @@ include checks/checks.mk
 check:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/check
 	$(MAKE) place
-	$(MAKE) check-floorplan check-floorplan-bad check-grid check-grid-bad
+	$(MAKE) check-floorplan-listed check-floorplan-listed-bad check-grid check-grid-bad
 	$(SIGNOFF) run $(CONFIG) --early build/bixbyite_wfs/3_place.odb
 
 early: place

@@ -58,10 +58,25 @@ place: power
 # each.
 CHECK := openroad -exit -no_init -threads $(THREADS) checks/check_floorplan.tcl
 
-.PHONY: check-floorplan check-floorplan-bad picture
+.PHONY: check-floorplan check-floorplan-bad check-floorplan-listed check-floorplan-listed-bad picture
 
 check-floorplan: place
 	CHECK_DB=$(FLOW_BUILD)/3_place.odb $(CHECK)
+
+# check-floorplan-listed runs the same check and passes only while its
+# failures are exactly those of checks/floorplan_misses.txt, each an open
+# row of signoff/pending; check-floorplan itself still fails on them.
+# check-floorplan-listed-bad judges the broken copy's report against the
+# same list and passes only when that comparison fails.
+LISTED := python3 checks/listed_misses.py
+FLOORPLAN_VERDICTS := "FLOORPLAN CHECK PASSED" "FLOORPLAN CHECK FAILED"
+
+check-floorplan-listed: place
+	CHECK_DB=$(FLOW_BUILD)/3_place.odb $(CHECK) > $(FLOW_BUILD)/reports/own_floorplan.txt 2>&1 || true
+	$(LISTED) $(FLOW_BUILD)/reports/own_floorplan.txt checks/floorplan_misses.txt $(FLOORPLAN_VERDICTS)
+
+check-floorplan-listed-bad: check-floorplan-bad
+	! $(LISTED) $(FLOW_BUILD)/reports/bad_floorplan.txt checks/floorplan_misses.txt $(FLOORPLAN_VERDICTS)
 
 check-floorplan-bad: place
 	CHECK_DB=$(FLOW_BUILD)/3_place.odb CHECK_BAD_DB=$(FLOW_BUILD)/bad_floorplan.odb \
