@@ -49,7 +49,12 @@ repair_clock_nets -max_wire_length 400
 # MACRO CLOCK BRANCH
 # The branch starts at the clock port, beside the register tree's root
 # buffer. Sink clustering is left off here, because characterization for a
-# second tree in one session fails with it (CTS-0065).
+# second tree in one session fails with it (CTS-0065). Its buffers stand
+# 200 um apart: at 100 um, run R14's branch reached the macros 0.478 ns
+# ahead of the registers at the fast corner, under the 0.52 ns needed, and
+# the delay cells below can only delay a macro. At 200 um the same
+# placement gave 1.769 ns slow and 0.570 ns fast, register arrivals
+# unchanged.
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] macro_clock_root]
 $branch_root setLocation [$port_box xMin] [expr {[$port_box yMax] + 20000}]
@@ -61,7 +66,7 @@ $branch_net setSigType CLOCK
 foreach macro $macros {
   [$macro findITerm A_CLK] connect $branch_net
 }
-clock_tree_synthesis -clk_nets macro_clock -wire_unit 20 -distance_between_buffers 100 \
+clock_tree_synthesis -clk_nets macro_clock -wire_unit 20 -distance_between_buffers 200 \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
 legalize
 

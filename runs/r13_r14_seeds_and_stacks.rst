@@ -154,3 +154,97 @@ Not checked on R13 and R14 up to here: no detailed route, extraction,
 drop analysis or sign-off check. Slack is OpenROAD's estimate at each
 stage. The seed packing was judged by the placer's log and by the
 figures above, not by a count of the packed rows.
+
+Macro clock advance
+-------------------
+
+The clock tree stage was run again on R14's placement, each time only up to
+its clock report (no timing repair, nothing routed), with two changes to
+the macro branch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro branch
+     - advance slow / fast (ns)
+     - register arrival mean, slow / fast (ns)
+   * - R14: buffers 100 um apart, ``sg13g2_buf_8`` and ``_16``
+     - 1.614 / 0.478
+     - 4.614 / 2.313
+   * - buffers 200 um apart
+     - 1.769 / 0.570
+     - 4.614 / 2.313
+   * - buffers 200 um apart, ``sg13g2_buf_16`` only, no net repair
+     - 1.914 / 0.390
+     - 5.286 / 2.614
+
+Fewer buffer stages on the long branch take delay off both corners, the
+fast one relatively more. The second row is taken into ``flow/cts.tcl``;
+it is not in R14's routed database.
+
+R14's detailed route
+--------------------
+
+The route stage (``make route`` in the main build folder, eight threads,
+12 iterations after the first) placed decap for 5.5% of the standard-cell
+area and started the router at 14:53. The violations after each
+iteration, against R10's (from ``r10_route.rst``), read from the stage's
+log while it ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - R10
+     - 118,711
+     - 29,998
+     - 26,764
+     - 11,471
+     - 10,233
+     - 9,576
+     - 9,106
+     - 8,645
+     - 8,186
+     - 7,499
+     - 6,297
+   * - R14
+     - 109,363
+     - 27,538
+     - 23,947
+     - 9,899
+     - 9,113
+     - 8,853
+     - 8,572
+     - 7,982
+     - 7,472
+     - 6,088
+     - 4,454
+   * - R14 minutes
+     - 15
+     - 14
+     - 13
+     - 10
+     - 6
+     - 6
+     - 5
+     - 8
+     - 11
+     - 14
+     - 29
+
+As in R10, what stays is almost all Metal5 shorts (iteration 4: 7,756
+of 9,113; iteration 1: 14,114 of 27,538). R14 runs 10% to 30% under R10
+at every iteration, but it does not converge either. Where the remaining
+shorts lie was not read while the router ran; the stage's report
+(``5_2_route_drc.rpt``) is written only at its end.
