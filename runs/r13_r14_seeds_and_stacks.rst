@@ -206,6 +206,7 @@ log while it ran:
      - 8
      - 9
      - 10
+     - 11
    * - R10
      - 118,711
      - 29,998
@@ -218,6 +219,7 @@ log while it ran:
      - 8,186
      - 7,499
      - 6,297
+     - 5,146
    * - R14
      - 109,363
      - 27,538
@@ -230,6 +232,7 @@ log while it ran:
      - 7,472
      - 6,088
      - 4,454
+     - 2,725
    * - R14 minutes
      - 15
      - 14
@@ -242,9 +245,17 @@ log while it ran:
      - 11
      - 14
      - 29
+     - 19
 
-As in R10, what stays is almost all Metal5 shorts (iteration 4: 7,756
-of 9,113; iteration 1: 14,114 of 27,538). R14 runs 10% to 30% under R10
-at every iteration, but it does not converge either. Where the remaining
+As in R10, what stays is almost all Metal5 shorts (iteration 1: 14,114 of
+27,538; iteration 4: 7,756 of 9,113; iteration 11: 2,000 of 2,725). R14
+runs under R10 at every iteration, by 8% at the first and by 47% at
+iteration 11, where R10 had flattened out:
+
+::
+
+    iteration 11    Metal2 Metal3 Metal4 Metal5
+    Metal Spacing       66     16     32     16
+    Short              166    306    123   2000 Where the remaining
 shorts lie was not read while the router ran; the stage's report
 (``5_2_route_drc.rpt``) is written only at its end.

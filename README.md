@@ -22,8 +22,8 @@ are now packed into legal rows, and setup after the clock tree went from
 -0.485 to -0.071 ns), and the SRAM grid's stacks closed 55% of the Metal5
 tracks across every macro (one row of cuts now closes 21%). R14's global
 route still overflows (37,192 with the stage's adjustments), and its
-detailed router was at 4,454 violations after iteration 10 of 12, again
-Metal5 shorts, against R10's 6,297 at the same iteration; the stage was
+detailed router was at 2,725 violations after iteration 11 of 12, 2,000 of
+them Metal5 shorts, against R10's 5,146 at the same iteration; the stage was
 still running when these figures were committed. The last full sign-off is
 run R10E's (R10's routed database through the ECO and antenna stages,
 `runs/r10e_eco.rst`), which ends SIGNOFF OPEN: 22 checks pass; routing,
@@ -42,7 +42,7 @@ older rows in earlier commits.
 | hold, slow and fast corners | 0 | R14: +0.039 and +0.023 ns after the tree; R10: +0.084 and -0.042 ns after the tree; -0.600 and -1.098 ns routed with no repair; met and -0.008 ns (one endpoint) after the ECO and antenna stages | R14 clock tree, R10, R10E sign-off |
 | macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | 1.614 ns, 0.478 ns (R14, fast under); 1.769 ns, 0.570 ns with the macro branch's buffers 200 um apart (the clock tree stage now, tried on R14's placement to the tree only); R9: 1.449 ns, 0.583 ns | R14 clock tree |
 | street mouths | at most 80% of the adjusted Metal2 and Metal4 tracks | every mouth within but the payload street's south mouth, 468 nets against 441 (R14's placement, a listed miss); R9: every mouth within | `make check-floorplan` on R14, R9 |
-| router violations, shorts | 0 | R14: 4,454 after iteration 10 of 12 (stage still running at this commit); R10: 4,379 after 13 iterations, nearly all Metal5 shorts over the macros; sign-off's routing check after the ECO and antenna stages: 4,254 shorts, 7,599 markers, 4,517 of them over `u_enc_pay0` and `u_dec_line3` (R10E); R1: 99,759 after 5 iterations | R14 and R10 route stage, R10E sign-off, R1 |
+| router violations, shorts | 0 | R14: 2,725 after iteration 11 of 12, 2,000 of them Metal5 shorts (stage still running at this commit); R10: 4,379 after 13 iterations, nearly all Metal5 shorts over the macros; sign-off's routing check after the ECO and antenna stages: 4,254 shorts, 7,599 markers, 4,517 of them over `u_enc_pay0` and `u_dec_line3` (R10E); R1: 99,759 after 5 iterations | R14 and R10 route stage, R10E sign-off, R1 |
 | antenna | no violation | 111 nets after one antenna round (2,018 diodes); 1,201 unrepaired (R10) | R10E sign-off, R10 sign-off |
 | static drop, five taps a rail | at most 1.6% | 1.10% VDD, 1.25% VSS on the rebuilt grid (R1: 20.0% and 21.3%) | R10 and R10E sign-off (ir) |
 | DRC, LVS | no marker, clean | DRC: 471 width, spacing and via markers and TM2.c (R10 unrepaired: 131; R1: 10,280); LVS: 179 shorts, VDD with VSS among them (R10: 57) | R10E sign-off (drc, lvs) |
@@ -95,8 +95,8 @@ Closed:
 
 Open (each a row of `signoff/pending` unless noted):
 
-- Routing. R14's router was at 4,454 violations after iteration 10 of 12,
-  almost all Metal5 shorts (R10: 4,379 after 13 iterations, 3,324 of them
+- Routing. R14's router was at 2,725 violations after iteration 11 of 12,
+  2,000 of them Metal5 shorts (R10: 4,379 after 13 iterations, 3,324 of them
   over `u_enc_pay0`), and its global route overflows by 37,192 with the
   stage's adjustments. The global router still reads almost no Metal5
   capacity over `u_enc_pay0` (about 2 of 17 tracks a gcell), although the
