@@ -180,7 +180,9 @@ as ``test=NAME`` of the top-level testbench.
        ``VDDARRAY!`` or ``VSS!`` strip of any macro has no stack.
      - ``checks/check_grid.tcl`` in the grid stage and ``make
        check-grid-bad`` (one strap removed: 64 strips reported); sign-off's
-       grid and ir checks on run R10 (drop 1.10% VDD, 1.25% VSS).
+       grid and ir checks on run R10 (drop 1.10% VDD, 1.25% VSS). The
+       one-row stacks of run R14 pass the grid check (3,200 strips, none
+       without a stack) and its bad case; no drop analysis has run on them.
    * - F3
      - Later change. Mirrored neighbours (R270 beside R90) interleave their
        supply strips, and only 7 of 1,867 Metal5 tracks over the band pass
@@ -196,7 +198,11 @@ as ``test=NAME`` of the top-level testbench.
        left 4,476 Metal5 shorts there (``runs/r10_route.rst``), 3,324
        of its violations over ``u_enc_pay0``. Closing Metal5 over the low
        pairs did not keep global routing off them (run R11,
-       ``runs/r11_low_pairs_raised.rst``).
+       ``runs/r11_low_pairs_raised.rst``). The stacks now have one row of
+       cuts, which leaves 79% of the Metal5 tracks across each macro free
+       instead of 45%; run R14's router was at 2,725 violations (2,000
+       Metal5 shorts) after iteration 11, against R10's 5,146
+       (``runs/r13_r14_seeds_and_stacks.rst``).
    * - F4
      - Later change. With the payload and fetch pairs at the east end of the
        band, the AXI write pins fell under the coefficient and precinct
