@@ -200,8 +200,8 @@ as ``test=NAME`` of the top-level testbench.
        pairs did not keep global routing off them (run R11,
        ``runs/r11_low_pairs_raised.rst``). The stacks now have one row of
        cuts, which leaves 79% of the Metal5 tracks across each macro free
-       instead of 45%; run R14's router was at 2,725 violations (2,000
-       Metal5 shorts) after iteration 11, against R10's 5,146
+       instead of 45%; run R14's router ended at 1,917 violations (1,421
+       Metal5 shorts, 247 over ``u_enc_pay0``), against R10's 4,379
        (``runs/r13_r14_seeds_and_stacks.rst``).
    * - F4
      - Later change. With the payload and fetch pairs at the east end of the

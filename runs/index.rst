@@ -256,11 +256,11 @@ global router's total after its congestion iterations.
    * - R14
      - a2fe7ef
      - R13c with one row of cuts in the SRAM grid's stacks; global route (eight threads), then detailed routing in the main build folder
-     - -0.199 placed, -0.071 after the tree, -4.312 on global routes
-     - -2,049 on global routes
-     - +0.039 / +0.023 after the tree, -0.297 / -0.443 on global routes
+     - -0.199 placed, -0.071 after the tree, -4.312 on global routes, -6.994 routed with no repair
+     - -2,049 on global routes, -6,393 routed
+     - +0.039 / +0.023 after the tree, -0.297 / -0.443 on global routes, -0.200 / -0.219 routed
      - 37,192
-     - see ``r13_r14_seeds_and_stacks.rst``
+     - 1,917 router violations (1,421 Metal5 shorts)
      - 82,924 / not read
      - 3,530 x 2,211
 

@@ -207,6 +207,7 @@ log while it ran:
      - 9
      - 10
      - 11
+     - 12
    * - R10
      - 118,711
      - 29,998
@@ -220,6 +221,7 @@ log while it ran:
      - 7,499
      - 6,297
      - 5,146
+     - 4,379
    * - R14
      - 109,363
      - 27,538
@@ -233,6 +235,7 @@ log while it ran:
      - 6,088
      - 4,454
      - 2,725
+     - 1,917
    * - R14 minutes
      - 15
      - 14
@@ -246,6 +249,7 @@ log while it ran:
      - 14
      - 29
      - 19
+     - 27
 
 As in R10, what stays is almost all Metal5 shorts (iteration 1: 14,114 of
 27,538; iteration 4: 7,756 of 9,113; iteration 11: 2,000 of 2,725). R14
@@ -256,6 +260,52 @@ iteration 11, where R10 had flattened out:
 
     iteration 11    Metal2 Metal3 Metal4 Metal5
     Metal Spacing       66     16     32     16
-    Short              166    306    123   2000 Where the remaining
-shorts lie was not read while the router ran; the stage's report
-(``5_2_route_drc.rpt``) is written only at its end.
+    Short              166    306    123   2000 The stage took 3 hours 7 minutes and ended at 1,917
+violations (R10: 4,379)::
+
+    iteration 12    Metal2 Metal3   Via3 Metal4 Metal5
+    Metal Spacing       42     20      0     17      5
+    Short              121    224      1     66   1421
+
+and counted 4 router shorts with VDD or VSS in its report (R10: 220).
+Its violations, read from ``5_2_route_drc.rpt`` by the macro under each
+marker's centre (an own script, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - markers
+     - R10
+   * - over ``u_dec_line3``
+     - 689, all Metal5 shorts
+     - 877
+   * - logic area
+     - 527 (Metal3 219, Metal2 162, Metal4 66, Metal5 42 shorts)
+     - not read
+   * - over ``u_dec_line1``
+     - 323, all Metal5 shorts
+     - not read
+   * - over ``u_enc_pay0``
+     - 247, 238 of them Metal5 shorts
+     - 3,324
+   * - over ``u_dec_line2``
+     - 104
+     - not read
+   * - over the other macros
+     - 27
+     - not read
+
+The thinner stacks cleared ``u_enc_pay0``. What stays over
+``u_dec_line3`` lies at the band's lower edge: 534 of its 689 markers are
+within 83 um of the macro's bottom (y 1,417 to 1,500 um) and 108 more up
+to 1,600 um. Their nets are the decoder's line write data, the wrapper's
+own nets, ``u_dec_vlift`` and ``u_enc_prec0``: wires along the band's
+lower edge that the global router laid over the macros' bottom ends on
+Metal5 rather than in the crowded rows below.
+
+Timing on the extracted routed database, with no repair (the ECO stage
+repairs): setup -6.994 ns at the slow corner (R10: -7.104 ns), hold
+-0.200 / -0.219 ns at the slow and fast corners (R10: -0.600 / -1.098
+ns). R14 has not been taken through the ECO, antenna, final or sign-off
+stages.

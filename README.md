@@ -22,27 +22,27 @@ are now packed into legal rows, and setup after the clock tree went from
 -0.485 to -0.071 ns), and the SRAM grid's stacks closed 55% of the Metal5
 tracks across every macro (one row of cuts now closes 21%). R14's global
 route still overflows (37,192 with the stage's adjustments), and its
-detailed router was at 2,725 violations after iteration 11 of 12, 2,000 of
-them Metal5 shorts, against R10's 5,146 at the same iteration; the stage was
-still running when these figures were committed. The last full sign-off is
+detailed router ended at 1,917 violations (R10: 4,379), 1,421 of them
+Metal5 shorts, now mostly over the decoder line macros at the band's lower
+edge rather than over `u_enc_pay0` (247 against 3,324). The last full sign-off is
 run R10E's (R10's routed database through the ECO and antenna stages,
 `runs/r10e_eco.rst`), which ends SIGNOFF OPEN: 22 checks pass; routing,
 antenna, drc, lvs, slack, clocks and electrical are open, each a row of
 `signoff/pending`. Rows that name R1 come from the first floorplan's full
 sign-off run. The picture is R14's placement. Each row names its run:
-R14's figures up to global route were recorded in 4b35040 and its router
-figures in the commit that wrote this sentence,
+R14's figures were recorded from 4b35040 on, the routed ones in the
+commit that wrote this sentence,
 R10E's in e4090e5 (its stages are those of b2a3a88), R11's in 81356d7, and
 older rows in earlier commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | global route overflow | 0 | 37,192 with the stage's adjustments (R14, thinner stacks); 41,138 (R13c, seeds packed); 38,227 (R9, R10); 3,592 on the raw tracks (trial on R9's database); R6: 30,695; R1: 74,644; 45,677 with the low pairs raised (R11 trial) | R14, R13c, R9, R10, R11 |
-| `core_clk` setup, slow corner | 0 | R14: -0.199 ns placed, -0.071 ns after the tree, -4.312 ns on global routes (`u_dec_hlift`, 1,864 endpoints); R10: -0.485 ns after the tree, -3.721 ns on global routes, -7.104 ns routed with no repair (`u_dec_hlift`, 2,031 endpoints), -8.584 ns after the ECO and antenna stages (1,975 endpoints; -0.453 ns was the resizer's estimate before rerouting) | R14 stages, R10, R10E sign-off |
-| hold, slow and fast corners | 0 | R14: +0.039 and +0.023 ns after the tree; R10: +0.084 and -0.042 ns after the tree; -0.600 and -1.098 ns routed with no repair; met and -0.008 ns (one endpoint) after the ECO and antenna stages | R14 clock tree, R10, R10E sign-off |
+| `core_clk` setup, slow corner | 0 | R14: -0.199 ns placed, -0.071 ns after the tree, -4.312 ns on global routes (`u_dec_hlift`, 1,864 endpoints), -6.994 ns routed with no repair; R10: -0.485 ns after the tree, -3.721 ns on global routes, -7.104 ns routed with no repair (`u_dec_hlift`, 2,031 endpoints), -8.584 ns after the ECO and antenna stages (1,975 endpoints; -0.453 ns was the resizer's estimate before rerouting) | R14 stages, R10, R10E sign-off |
+| hold, slow and fast corners | 0 | R14: +0.039 and +0.023 ns after the tree, -0.200 and -0.219 ns routed with no repair; R10: +0.084 and -0.042 ns after the tree; -0.600 and -1.098 ns routed with no repair; met and -0.008 ns (one endpoint) after the ECO and antenna stages | R14 clock tree, R10, R10E sign-off |
 | macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | 1.614 ns, 0.478 ns (R14, fast under); 1.769 ns, 0.570 ns with the macro branch's buffers 200 um apart (the clock tree stage now, tried on R14's placement to the tree only); R9: 1.449 ns, 0.583 ns | R14 clock tree |
 | street mouths | at most 80% of the adjusted Metal2 and Metal4 tracks | every mouth within but the payload street's south mouth, 468 nets against 441 (R14's placement, a listed miss); R9: every mouth within | `make check-floorplan` on R14, R9 |
-| router violations, shorts | 0 | R14: 2,725 after iteration 11 of 12, 2,000 of them Metal5 shorts (stage still running at this commit); R10: 4,379 after 13 iterations, nearly all Metal5 shorts over the macros; sign-off's routing check after the ECO and antenna stages: 4,254 shorts, 7,599 markers, 4,517 of them over `u_enc_pay0` and `u_dec_line3` (R10E); R1: 99,759 after 5 iterations | R14 and R10 route stage, R10E sign-off, R1 |
+| router violations, shorts | 0 | R14: 1,917 after 13 iterations, 1,421 of them Metal5 shorts, 1,116 over the decoder line macros and 247 over `u_enc_pay0`; 4 router shorts with a supply; R10: 4,379 after 13 iterations, nearly all Metal5 shorts over the macros; sign-off's routing check after the ECO and antenna stages: 4,254 shorts, 7,599 markers, 4,517 of them over `u_enc_pay0` and `u_dec_line3` (R10E); R1: 99,759 after 5 iterations | R14 and R10 route stage, R10E sign-off, R1 |
 | antenna | no violation | 111 nets after one antenna round (2,018 diodes); 1,201 unrepaired (R10) | R10E sign-off, R10 sign-off |
 | static drop, five taps a rail | at most 1.6% | 1.10% VDD, 1.25% VSS on the rebuilt grid (R1: 20.0% and 21.3%) | R10 and R10E sign-off (ir) |
 | DRC, LVS | no marker, clean | DRC: 471 width, spacing and via markers and TM2.c (R10 unrepaired: 131; R1: 10,280); LVS: 179 shorts, VDD with VSS among them (R10: 57) | R10E sign-off (drc, lvs) |
@@ -95,10 +95,10 @@ Closed:
 
 Open (each a row of `signoff/pending` unless noted):
 
-- Routing. R14's router was at 2,725 violations after iteration 11 of 12,
-  2,000 of them Metal5 shorts (R10: 4,379 after 13 iterations, 3,324 of them
-  over `u_enc_pay0`), and its global route overflows by 37,192 with the
-  stage's adjustments. The global router still reads almost no Metal5
+- Routing. R14's router ended at 1,917 violations, 1,421 of them Metal5
+  shorts, most over the decoder line macros within 100 um of the band's
+  lower edge (R10: 4,379, 3,324 of them over `u_enc_pay0`), and its global
+  route overflows by 37,192 with the stage's adjustments. The global router still reads almost no Metal5
   capacity over `u_enc_pay0` (about 2 of 17 tracks a gcell), although the
   grid now leaves 79% of them free; that reading was not traced. Closing
   Metal5 over every macro moved the load to Metal3 (56,222); raising the
