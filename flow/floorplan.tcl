@@ -86,8 +86,8 @@ switch $variant {
     set low {}
   }
   split {
-    set band {{u_enc_line0 u_enc_line1} {u_enc_line2 u_enc_line3} {u_dec_line0 u_dec_line1} {u_dec_line2 u_dec_line3}
-      {u_enc_prec0 u_enc_prec1} {u_dec_coef0 u_dec_coef1}}
+    set band {{u_enc_line0 u_enc_line1} {u_enc_line2 u_enc_line3} {u_enc_prec0 u_enc_prec1}
+      {u_dec_line0 u_dec_line1} {u_dec_line2 u_dec_line3} {u_dec_coef0 u_dec_coef1}}
     set low {{u_enc_pay0 u_enc_pay1} {u_dec_fetch0 u_dec_fetch1}}
   }
   default {
@@ -103,13 +103,22 @@ switch $variant {
 # the supply taps are placed from these positions and must not move again,
 # so a netlist change no longer shifts them, and the floorplan check holds
 # every mouth to its budget after placement.
+#
+# The precinct pair stands between the encoder and decoder line pairs, and
+# every pair keeps its street width. With the precinct pair east of the decoder
+# line pairs (runs R9 to R14), u_enc_group's precinct write data ran east and
+# u_dec_vlift's line write data ran west along the band's lower edge, over
+# the macros' bottom ends, where run R14's router left 540 Metal5 shorts over
+# u_dec_line3 alone. Counted on R14's placement, nets times the distance from
+# each unit's mean x to the pair's street centre fall from 561,000 to
+# 402,000 net-um. The pins keep their positions (see PINS).
 if {$variant eq "split"} {
   array set frozen_x {
     u_enc_line0  10.08    u_enc_line1  402.72
     u_enc_line2  604.32   u_enc_line3  993.12
-    u_dec_line0  1194.72  u_dec_line1  1643.04
-    u_dec_line2  1844.64  u_dec_line3  2292.96
-    u_enc_prec0  2494.56  u_enc_prec1  2868.48
+    u_enc_prec0  1194.72  u_enc_prec1  1568.64
+    u_dec_line0  1697.76  u_dec_line1  2146.08
+    u_dec_line2  2347.68  u_dec_line3  2796.00
     u_dec_coef0  2997.12  u_dec_coef1  3401.54
     u_enc_pay0   2600.16  u_enc_pay1   2939.52
     u_dec_fetch0 3068.16  u_dec_fetch1 3401.54
@@ -285,11 +294,12 @@ proc slots_for {names} {
   return $slots
 }
 
-# Input stream below the first encoder line pair, output stream between the
+# Input stream below the first encoder line pair, output stream below the
 # decoder line pairs, AXI write and read below the payload and fetch
-# streets, register port and core controls packed east of them.
-set anchors [list [street_centre u_enc_line0] \
-  [expr {([street_centre u_dec_line0] + [street_centre u_dec_line2]) / 2.0}] \
+# streets, register port and core controls packed east of them. The output
+# stream's anchor is the number that the decoder line pairs gave it before
+# the precinct pair moved between the line pairs, so that no pin moves.
+set anchors [list [street_centre u_enc_line0] 1839.51 \
   [street_centre u_enc_pay0] [street_centre u_dec_fetch0] 0.0 0.0]
 set starts {}
 set previous_end [expr {$core_x0 + 10 * $pitch}]
