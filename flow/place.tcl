@@ -250,6 +250,14 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 40 -setup_margin 0.05
 legalize
+# A second pass sees the first one's buffers where the legalizer put them.
+# On run R15 the first pass ended at -0.890 ns, legalization moved its
+# buffers (among them a chain of 62 single-load buffers in u_dec_hlift) and
+# left -1.769 ns; the same repair again on the legal placement reached
+# -0.894 ns (a replay on R15's scan database).
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 40 -setup_margin 0.05
+legalize
 optimize_mirroring
 check_placement
 global_connect
