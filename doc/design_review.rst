@@ -182,7 +182,8 @@ as ``test=NAME`` of the top-level testbench.
        check-grid-bad`` (one strap removed: 64 strips reported); sign-off's
        grid and ir checks on run R10 (drop 1.10% VDD, 1.25% VSS). The
        one-row stacks of run R14 pass the grid check (3,200 strips, none
-       without a stack) and its bad case; no drop analysis has run on them.
+       without a stack) and its bad case, and sign-off's ir check on run
+       R14E (drop 1.23% VDD, 1.39% VSS, ``runs/r14e_r15_band_order.rst``).
    * - F3
      - Later change. Mirrored neighbours (R270 beside R90) interleave their
        supply strips, and only 7 of 1,867 Metal5 tracks over the band pass
@@ -202,7 +203,12 @@ as ``test=NAME`` of the top-level testbench.
        cuts, which leaves 79% of the Metal5 tracks across each macro free
        instead of 45%; run R14's router ended at 1,917 violations (1,421
        Metal5 shorts, 247 over ``u_enc_pay0``), against R10's 4,379
-       (``runs/r13_r14_seeds_and_stacks.rst``).
+       (``runs/r13_r14_seeds_and_stacks.rst``). With the precinct pair
+       moved between the encoder and decoder line pairs, so that the
+       encoder's precinct and the decoder's line write data no longer cross
+       along the band's lower edge, run R15's router ended at 688 (669
+       Metal5 shorts, most over ``u_dec_line1`` and ``u_dec_line3`` near
+       that edge; ``runs/r14e_r15_band_order.rst``).
    * - F4
      - Later change. With the payload and fetch pairs at the east end of the
        band, the AXI write pins fell under the coefficient and precinct

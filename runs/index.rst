@@ -263,6 +263,36 @@ global router's total after its congestion iterations.
      - 1,917 router violations (1,421 Metal5 shorts)
      - 82,924 / not read
      - 3,530 x 2,211
+   * - R14E
+     - a2fe7ef
+     - R14's routed database through the ECO (10 router iterations), antenna (one round), final and GDS stages of fcb48bd
+     - -12.971 after the ECO stage
+     - -8,410 after the ECO stage
+     - +0.098 / -0.103 after the ECO stage
+     - 37,192 (R14)
+     - 2,328 router violations after the ECO stage (2,085 Metal5 shorts)
+     - 82,924 / not read
+     - 3,530 x 2,211
+   * - R15
+     - a2fe7ef
+     - precinct pair between the encoder and decoder line pairs (a37ed68); global route, then detailed routing (eight threads)
+     - -1.706 placed, -2.080 after the tree, -3.598 on global routes
+     - -158.5 after the tree
+     - +0.080 / +0.025 after the tree, +0.039 / -0.099 on global routes
+     - 34,503
+     - 688 router violations (669 Metal5 shorts), -5.990 ns setup routed with no repair
+     - 82,924 / not read
+     - 3,530 x 2,211
+   * - R16
+     - a2fe7ef
+     - R15 with a second setup repair after legalization in the place stage (74974bd); global route
+     - -0.848 placed, -1.327 after the tree, -2.938 on global routes
+     - -46.8 after the tree
+     - +0.080 / +0.025 after the tree, +0.043 / -0.088 on global routes
+     - 34,647
+     - not recorded
+     - 82,924 / not read
+     - 3,530 x 2,211
 
 P6 differs from P5 only in ``flow/ties.tcl``: a port tied to a constant had
 been moved off the net named after it, so the written netlist drove that
@@ -294,11 +324,14 @@ low pairs and closes Metal5 over them, judged at global route
 (``r11_low_pairs_raised.rst``, with trial R12). R13 finds why the global
 placer stalled (stacked wrapper seeds) and tries an east fence, and R14
 thins the SRAM grid's stacks over the macros
-(``r13_r14_seeds_and_stacks.rst``).
+(``r13_r14_seeds_and_stacks.rst``). R14E takes R14 through the ECO and
+antenna stages, and R15 moves the precinct pair between the encoder and
+decoder line pairs, and R16 adds a second setup repair to the place
+stage (``r14e_r15_band_order.rst``).
 
 Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 ``p5_setup_repair.rst``, ``p6_signoff_checks.rst``, ``cts7_groute.rst``,
 ``r1_grid_streets.rst``, ``r1_route_signoff.rst``, ``r2_east_streets.rst``, ``r3_grid_rails.rst``,
 ``r4_r6_turned_macros.rst``, ``r1_supply_short.rst`` (the trace of R1's
 VDD-to-VSS short), ``r10_route.rst``, ``r10e_eco.rst``, ``r11_low_pairs_raised.rst``,
-``r13_r14_seeds_and_stacks.rst``.
+``r13_r14_seeds_and_stacks.rst``, ``r14e_r15_band_order.rst``.

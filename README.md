@@ -15,39 +15,46 @@ edge.
 ![placed layout](doc/layout_placed.png)
 
 **Status: not signed off.** The turned-macro floorplan (frozen split plan,
-RTL a2fe7ef) does not yet route. Run R14 (4b35040, `runs/r13_r14_seeds_and_stacks.rst`)
-fixed two causes found this time: the global placer had never converged,
-because the wrapper cells' seeds stood on one another in each street (they
-are now packed into legal rows, and setup after the clock tree went from
--0.485 to -0.071 ns), and the SRAM grid's stacks closed 55% of the Metal5
-tracks across every macro (one row of cuts now closes 21%). R14's global
-route still overflows (37,192 with the stage's adjustments), and its
-detailed router ended at 1,917 violations (R10: 4,379), 1,421 of them
-Metal5 shorts, now mostly over the decoder line macros at the band's lower
-edge rather than over `u_enc_pay0` (247 against 3,324). The last full sign-off is
-run R10E's (R10's routed database through the ECO and antenna stages,
-`runs/r10e_eco.rst`), which ends SIGNOFF OPEN: 22 checks pass; routing,
+RTL a2fe7ef) does not yet route, but its detailed router now comes close.
+Run R15 (a37ed68, `runs/r14e_r15_band_order.rst`) moved the precinct pair
+between the encoder and decoder line pairs, because R14's residue was the
+encoder's precinct write data and the decoder's line write data crossing
+each other along the band's lower edge. R15's router ended at 688
+violations (669 Metal5 shorts, most over `u_dec_line1` and `u_dec_line3`
+near that edge, no short with a supply), against R14's 1,917 and R10's
+4,379; its global route overflows by 34,503 (R14: 37,192) and the pins
+did not move. Every street mouth is within its budget again. R15 has not
+been through the ECO stage. The place stage now repairs setup a second
+time after legalization (74974bd, run R16: -0.848 ns placed against
+-1.706 ns), whose routing was started but is not recorded. The latest
+sign-off is run R14E's (R14's routed database through the ECO and antenna
+stages, recorded in the commit that wrote this sentence): 1,247 shorts and
+1,852 markers in the routing check, 79 antenna nets, setup -11.109 ns after
+the ECO's rerouting, 88 LVS shorts and 106 DRC markers, while the static
+drop on the one-row SRAM stacks passes (1.23% VDD, 1.39% VSS). Routing,
 antenna, drc, lvs, slack, clocks and electrical are open, each a row of
-`signoff/pending`. Rows that name R1 come from the first floorplan's full
-sign-off run. The picture is R14's placement. Each row names its run:
-R14's figures were recorded from 4b35040 on, the routed ones in the
-commit that wrote this sentence,
-R10E's in e4090e5 (its stages are those of b2a3a88), R11's in 81356d7, and
-older rows in earlier commits.
+`signoff/pending`; that run was split in two when the machine's memory
+stopped it, and its mutants, rtl, goals, faults, levels and record checks
+did not run. R10E's full run (`runs/r10e_eco.rst`) ended SIGNOFF OPEN with
+22 checks passing. Rows that name R1 come from the first floorplan's full
+sign-off run. The picture is R16's placement. Each row names its run:
+R14E's, R15's and R16's figures were recorded in the commit that wrote
+this sentence, R14's from 4b35040 on, R10E's in e4090e5 (its stages are
+those of b2a3a88), R11's in 81356d7, and older rows in earlier commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| global route overflow | 0 | 37,192 with the stage's adjustments (R14, thinner stacks); 41,138 (R13c, seeds packed); 38,227 (R9, R10); 3,592 on the raw tracks (trial on R9's database); R6: 30,695; R1: 74,644; 45,677 with the low pairs raised (R11 trial) | R14, R13c, R9, R10, R11 |
-| `core_clk` setup, slow corner | 0 | R14: -0.199 ns placed, -0.071 ns after the tree, -4.312 ns on global routes (`u_dec_hlift`, 1,864 endpoints), -6.994 ns routed with no repair; R10: -0.485 ns after the tree, -3.721 ns on global routes, -7.104 ns routed with no repair (`u_dec_hlift`, 2,031 endpoints), -8.584 ns after the ECO and antenna stages (1,975 endpoints; -0.453 ns was the resizer's estimate before rerouting) | R14 stages, R10, R10E sign-off |
-| hold, slow and fast corners | 0 | R14: +0.039 and +0.023 ns after the tree, -0.200 and -0.219 ns routed with no repair; R10: +0.084 and -0.042 ns after the tree; -0.600 and -1.098 ns routed with no repair; met and -0.008 ns (one endpoint) after the ECO and antenna stages | R14 clock tree, R10, R10E sign-off |
-| macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | 1.614 ns, 0.478 ns (R14, fast under); 1.769 ns, 0.570 ns with the macro branch's buffers 200 um apart (the clock tree stage now, tried on R14's placement to the tree only); R9: 1.449 ns, 0.583 ns | R14 clock tree |
-| street mouths | at most 80% of the adjusted Metal2 and Metal4 tracks | every mouth within but the payload street's south mouth, 468 nets against 441 (R14's placement, a listed miss); R9: every mouth within | `make check-floorplan` on R14, R9 |
-| router violations, shorts | 0 | R14: 1,917 after 13 iterations, 1,421 of them Metal5 shorts, 1,116 over the decoder line macros and 247 over `u_enc_pay0`; 4 router shorts with a supply; R10: 4,379 after 13 iterations, nearly all Metal5 shorts over the macros; sign-off's routing check after the ECO and antenna stages: 4,254 shorts, 7,599 markers, 4,517 of them over `u_enc_pay0` and `u_dec_line3` (R10E); R1: 99,759 after 5 iterations | R14 and R10 route stage, R10E sign-off, R1 |
-| antenna | no violation | 111 nets after one antenna round (2,018 diodes); 1,201 unrepaired (R10) | R10E sign-off, R10 sign-off |
-| static drop, five taps a rail | at most 1.6% | 1.10% VDD, 1.25% VSS on the rebuilt grid (R1: 20.0% and 21.3%) | R10 and R10E sign-off (ir) |
-| DRC, LVS | no marker, clean | DRC: 471 width, spacing and via markers and TM2.c (R10 unrepaired: 131; R1: 10,280); LVS: 179 shorts, VDD with VSS among them (R10: 57) | R10E sign-off (drc, lvs) |
-| density after fill | every layer and window | every rule passes but TM2.c, which is the chip's (see below) | R10E sign-off (drc, the kit's density deck); `make density-check` on R1 |
-| logic checks on the final netlist | pass | gatesim, equiv, rtl, structure, crossings pass | R10E sign-off |
+| global route overflow | 0 | 34,503 with the stage's adjustments (R15, precinct pair moved), 34,647 (R16, the place stage's second setup repair); 37,192 (R14); 38,227 (R9, R10); 3,592 on the raw tracks (trial on R9's database); R1: 74,644 | R15, R16, R14, R9, R10 |
+| `core_clk` setup, slow corner | 0 | R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes; R15: -2.080 ns after the tree, -3.598 ns on global routes, -5.990 ns routed with no repair (`u_dec_hlift`, 2,056 endpoints); R14: -0.071 ns after the tree, -6.994 ns routed with no repair; R14E sign-off after the ECO stage's rerouting: -11.109 ns (2,462 endpoints; -1.251 ns was the resizer's estimate before rerouting); R10E: -8.584 ns | R16, R15 stages, R14, R14E and R10E sign-off |
+| hold, slow and fast corners | 0 | R16: +0.080 and +0.025 ns after the tree; R15: -0.004 and -0.081 ns routed with no repair; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R16 clock tree, R15 route, R14E and R10E sign-off |
+| macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | 1.796 ns, 0.570 ns (R15 and R16, with the macro branch's buffers 200 um apart); R14: 1.614 ns, 0.478 ns | R15 and R16 clock tree, R14 |
+| street mouths | at most 80% of the adjusted Metal2 and Metal4 tracks | every mouth within; the payload street's south mouth 438 nets against 441 (R15, R16; R14: 468) | `make check-floorplan` on R15 and R16 |
+| router violations, shorts | 0 | R15: 688 after 13 iterations, 669 of them Metal5 shorts, 543 over `u_dec_line1` and `u_dec_line3` near the band's lower edge, none with a supply; R14: 1,917 (4 with a supply); R10: 4,379; sign-off's routing check on R14E (after the ECO stage's rerouting): 1,247 shorts, 1,852 markers; R10E: 4,254 shorts, 7,599 markers; R1: 99,759 after 5 iterations | R15, R14 and R10 route stage, R14E and R10E sign-off, R1 |
+| antenna | no violation | 79 nets after one antenna round (1,983 diodes; 1,301 before it) | R14E sign-off; R10E: 111 |
+| static drop, five taps a rail | at most 1.6% | 1.23% VDD, 1.39% VSS with the one-row SRAM stacks (R14E); 1.10% and 1.25% (R10E; R1: 20.0% and 21.3%) | R14E and R10E sign-off (ir) |
+| DRC, LVS | no marker, clean | DRC: 106 width and spacing markers and TM2.c (R10E: 471; R1: 10,280); LVS: 88 shorts, VDD and VSS among them (R10E: 179) | R14E sign-off (drc, lvs) |
+| density after fill | every layer and window | every rule passes but TM2.c, which is the chip's (see below) | R14E and R10E sign-off (drc, the kit's density deck); `make density-check` on R1 |
+| logic checks on the final netlist | pass | gatesim, equiv, structure, crossings pass on R14E; rtl passed on R10E and did not run on R14E | R14E and R10E sign-off |
 | scan shift and capture, BIST, four-state run | pass | shift: 16 chains, no mismatch; capture: 8 patterns, 138,748 chain bits and 2,664 output bits, no mismatch; BIST with a stuck-at and a coupling fault per macro size sets only that macro's bit; four-state run passes (their bad-input cases last ran on R1's netlist) | own checks on R10E's final netlist |
 | decap, spares | at least 5%; about 2% with a group within 150 um | 5.42%; 1,971 spare gates in 219 groups, 1.76%, 96 logic cells without a group within 150 um | own checks on R10E's final database |
 | encoder cycles a precinct | at most 473 (requirements: 320) | 383.5 | bench `test=workload` |
@@ -55,7 +62,7 @@ older rows in earlier commits.
 | input backlog at 1080p60 | at most 1,024 beats | 610 (judged by the bench) | bench `test=cea1080` |
 | output lag at display timing | 0 beats with a 2,048-cycle lead | 15 | bench `test=cea1080` |
 | cells | about 31,000; sign-off's bar 93,000 | 82,924 synthesized without ABC's buffers, which synthesis now removes; 111,309 after the spare stage | synthesis of a2fe7ef, R9 |
-| utilization, aspect | 52%, about 1.6:1 | 51.6% placed (R9), 56.2% final against the floorplan check's 48% to 56% (R10E), 1.60 (3,530.40 x 2,211.30 um) | `make check-floorplan` on R9, own check on R10E's final database |
+| utilization, aspect | 52%, about 1.6:1 | 51.6% placed (R15, R16), 56.2% final against the floorplan check's 48% to 56% (R10E), 1.60 (3,530.40 x 2,211.30 um) | `make check-floorplan` on R15 and R16, own check on R10E's final database |
 | coverage | 90% lines and branches | 99.86% and 99.49% | `make check` on a clean clone of aa38cb0 |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | `make check` on a clean clone of aa38cb0 |
 
@@ -82,7 +89,7 @@ Closed:
   at 1,101 beats.
 - Constraints for `func`, `scan_shift` and `mbist`, and the flow stages from
   synthesis to detailed routing, the post-route ECO and antenna stages
-  (run to their end on R10E), final stage, GDS stream and fill, and the
+  (run to their end on R10E and R14E), final stage, GDS stream and fill, and the
   hand-off views (GDS, LEF with the taps as supply pins, Liberty per corner,
   netlist, SPEF, SDC, pin order) with their check.
 - The floorplan of turned macros: two variants taken to global route side by
@@ -92,27 +99,35 @@ Closed:
 - Own checks for the floorplan, the grid, scan shift and capture, BIST on
   the netlist, unknown outputs after reset, spare gates, decap, density,
   the GDS stream and the views, each seen to fail on a broken input.
+- The macro clock advance (1.796 ns slow, 0.570 ns fast after the tree on
+  R15 and R16), the street mouth budgets on R15's and R16's placement, and
+  the static drop on the one-row SRAM stacks (R14E).
 
 Open (each a row of `signoff/pending` unless noted):
 
-- Routing. R14's router ended at 1,917 violations, 1,421 of them Metal5
-  shorts, most over the decoder line macros within 100 um of the band's
-  lower edge (R10: 4,379, 3,324 of them over `u_enc_pay0`), and its global
-  route overflows by 37,192 with the stage's adjustments. The global router still reads almost no Metal5
-  capacity over `u_enc_pay0` (about 2 of 17 tracks a gcell), although the
-  grid now leaves 79% of them free; that reading was not traced. Closing
-  Metal5 over every macro moved the load to Metal3 (56,222); raising the
-  low pairs (R11) gave 45,677; moving units into the east part by script
-  (R12) gave 266,126; holding them there by a fence (R13b) gave 94,244.
-- The payload street's south mouth is over the floorplan check's budget on
-  R14's placement (468 nets against 441), a listed miss of `make check`.
-- The fast macro clock advance is 0.478 ns on R14 (0.52 ns needed); the
-  clock tree stage now places the macro branch's buffers 200 um apart,
-  which gave 0.570 ns on R14's placement; not yet routed.
-- Slack, electrical limits, clock-pin slew and antennas stand at R10E's
-  figures: the ECO stage repairs by estimate, and rerouting on a layout
-  that overflows undoes the setup repair. The clock-pin slew fix in the
-  clock tree stage (7c43e59) is in R14, which has not reached sign-off.
+- Routing. R15's router ended at 688 violations, 669 of them Metal5
+  shorts, 543 over `u_dec_line1` and `u_dec_line3` within 100 um of the
+  band's lower edge: the decoder's line write data and the coefficient
+  pair's read data still run along that edge over the macros. Its global
+  route overflows by 34,503 with the stage's adjustments. More router
+  iterations do not clear such a residue (a second router call on R14 went
+  from 1,917 to 1,725 in ten iterations). The global router reads 0 to 6
+  of 17 Metal5 tracks a gcell over `u_enc_pay0`; a probe with every
+  supply shape with Metal5 removed there read the same, so the reading
+  comes from the global router's handling of the macro, which was not
+  traced further. Closing Metal5 over every macro moved the load to Metal3
+  (56,222); raising the low pairs (R11) gave 45,677; moving units into the
+  east part by script (R12) gave 266,126; a fence (R13b) gave 94,244.
+- Slack, electrical limits, clock-pin slew and antennas stand at R14E's
+  figures (the ECO and antenna stages on R14's routed database). The ECO
+  stage repairs by estimate, and rerouting 6,929 nets on a layout whose
+  routing has not converged undoes the setup repair (-1.251 ns estimated,
+  -11.109 ns after rerouting). Clock-pin slew is down to 214.63 ps on 8
+  pins (R10E: 1,007.2 ps on 11).
+- The place stage's setup repair builds chains of single-load buffers
+  (62 `rebuffer` cells in series on R15's worst path); the second repair
+  pass after legalization recovers most of what legalization costs them,
+  but the chain stays (a weakness, not a pending row).
 - Final utilization (56.2%) and spare reach (96 cells) on R10E's final
   database.
 - TM2.c is the chip's (`tool:` row).
@@ -122,9 +137,9 @@ Open (each a row of `signoff/pending` unless noted):
 - Four mutant survivors that change no port in any bench run, and a control
   survivor (`enc_group`'s busy flag) that no port can show (see the
   testbench notes); not a pending row, since both bars are met.
-- The clean-checkout `make signoff` has not been run since R1; R10E's stages
-  ran by hand with 3 router passes and one antenna round (the stages'
-  defaults are 10 and 3).
+- The clean-checkout `make signoff` has not been run since R1; R14E's
+  stages ran with 10 router iterations and one antenna round (the antenna
+  stage's default is 3 rounds), R10E's with 3 router passes and one round.
 - Weakness: stall runs of the bench with seeds other than the committed
   ones fail the write-port hold check on `smooth_1920x4` and
   `budget_min_512x4`, on unchanged RTL, because those frames fit in the
