@@ -169,8 +169,33 @@ runs:
 The drop check passes on the one-row stacks of R14 (run R14E), which
 answers the open question of R14's record. Not run on R14E: the mutants,
 rtl, goals, faults, levels and record checks, which the killed run had not
-reached, and the own checks on the final netlist (scan, BIST, four-state
-run, spares, decap, views).
+reached.
+
+Own checks on R14E's final database (``make check-floorplan-final
+check-spares check-spares-bad check-decap check-decap-bad``, then ``make
+scan-sim xprop-sim scan-capture-sim bist-sim`` with the final netlist,
+whose bad-input cases were not run again here):
+
+* floorplan check: fails on utilization 56.5% (48% to 56%) and on 486 nets
+  through the payload street's south mouth (R14's floorplan);
+* spares: 2,070 spare gates in 230 groups, 1.94% of 106,714 logic cells,
+  but 285 logic cells with no group within 150 um (the ECO's buffers and
+  the diodes came after the spare stage); fails; its bad case passes;
+* decap: 5.50% of the standard-cell area; passes, and its bad case passes;
+* scan shift: 16 chains, 18,814 scan flops; passes;
+* scan capture: 8 patterns, 137,832 chain bits and 2,664 output bits
+  compared, 12,680 masked behind the macros, no mismatch; passes;
+* BIST on the netlist: passes with no fault, and a stuck-at and a coupling
+  fault in one 512x64 and one 256x64 macro each set only that macro's
+  bit; passes;
+* four-state run after each reset: passes.
+
+Hand-off views from R14E's final database (``make check-views``, which
+builds them first): the check passes (database 579 pins, 115,716
+instances, 110,936 nets and 10 taps; LEF with 581 pins; Liberty at three
+corners, 26 arcs compared at each; SPEF of 110,936 nets; SDC per mode;
+the filled GDS 3,530.4 x 2,211.3 um with fill on six metals).
+Their bad-input case was not run again.
 
 R15: the precinct pair between the line pairs
 ---------------------------------------------

@@ -55,14 +55,14 @@ those of b2a3a88), R11's in 81356d7, and older rows in earlier commits.
 | DRC, LVS | no marker, clean | DRC: 106 width and spacing markers and TM2.c (R10E: 471; R1: 10,280); LVS: 88 shorts, VDD and VSS among them (R10E: 179) | R14E sign-off (drc, lvs) |
 | density after fill | every layer and window | every rule passes but TM2.c, which is the chip's (see below) | R14E and R10E sign-off (drc, the kit's density deck); `make density-check` on R1 |
 | logic checks on the final netlist | pass | gatesim, equiv, structure, crossings pass on R14E; rtl passed on R10E and did not run on R14E | R14E and R10E sign-off |
-| scan shift and capture, BIST, four-state run | pass | shift: 16 chains, no mismatch; capture: 8 patterns, 138,748 chain bits and 2,664 output bits, no mismatch; BIST with a stuck-at and a coupling fault per macro size sets only that macro's bit; four-state run passes (their bad-input cases last ran on R1's netlist) | own checks on R10E's final netlist |
-| decap, spares | at least 5%; about 2% with a group within 150 um | 5.42%; 1,971 spare gates in 219 groups, 1.76%, 96 logic cells without a group within 150 um | own checks on R10E's final database |
+| scan shift and capture, BIST, four-state run | pass | shift: 16 chains, 18,814 flops, no mismatch; capture: 8 patterns, 137,832 chain bits and 2,664 output bits, no mismatch; BIST with a stuck-at and a coupling fault per macro size sets only that macro's bit; four-state run passes (their bad-input cases last ran on R1's netlist) | own checks on R14E's final netlist (R10E: the same results) |
+| decap, spares | at least 5%; about 2% with a group within 150 um | 5.50%; 2,070 spare gates in 230 groups, 1.94%, 285 logic cells without a group within 150 um (R14E; R10E: 5.42%, 1.76%, 96 cells) | own checks on R14E's final database |
 | encoder cycles a precinct | at most 473 (requirements: 320) | 383.5 | bench `test=workload` |
 | decoder cycles a precinct | at most 473 (requirements: 256) | 306 | bench `test=workload` |
 | input backlog at 1080p60 | at most 1,024 beats | 610 (judged by the bench) | bench `test=cea1080` |
 | output lag at display timing | 0 beats with a 2,048-cycle lead | 15 | bench `test=cea1080` |
 | cells | about 31,000; sign-off's bar 93,000 | 82,924 synthesized without ABC's buffers, which synthesis now removes; 111,309 after the spare stage | synthesis of a2fe7ef, R9 |
-| utilization, aspect | 52%, about 1.6:1 | 51.6% placed (R15, R16), 56.2% final against the floorplan check's 48% to 56% (R10E), 1.60 (3,530.40 x 2,211.30 um) | `make check-floorplan` on R15 and R16, own check on R10E's final database |
+| utilization, aspect | 52%, about 1.6:1 | 51.6% placed (R15, R16), 56.5% final against the floorplan check's 48% to 56% (R14E; R10E: 56.2%), 1.60 (3,530.40 x 2,211.30 um) | `make check-floorplan` on R15 and R16, own check on R14E's final database |
 | coverage | 90% lines and branches | 99.86% and 99.49% | `make check` on a clean clone of aa38cb0 |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | `make check` on a clean clone of aa38cb0 |
 
@@ -128,7 +128,7 @@ Open (each a row of `signoff/pending` unless noted):
   (62 `rebuffer` cells in series on R15's worst path); the second repair
   pass after legalization recovers most of what legalization costs them,
   but the chain stays (a weakness, not a pending row).
-- Final utilization (56.2%) and spare reach (96 cells) on R10E's final
+- Final utilization (56.5%) and spare reach (285 cells) on R14E's final
   database.
 - TM2.c is the chip's (`tool:` row).
 - Size: 82,924 cells against about 31,000; `dec_hlift` alone is 27,422.
