@@ -28,7 +28,7 @@ been through the ECO stage. The place stage now repairs setup a second
 time after legalization (74974bd, run R16: -0.848 ns placed against
 -1.706 ns), whose routing was started but is not recorded. The latest
 sign-off is run R14E's (R14's routed database through the ECO and antenna
-stages, recorded in the commit that wrote this sentence): 1,247 shorts and
+stages): 1,247 shorts and
 1,852 markers in the routing check, 79 antenna nets, setup -11.109 ns after
 the ECO's rerouting, 88 LVS shorts and 106 DRC markers, while the static
 drop on the one-row SRAM stacks passes (1.23% VDD, 1.39% VSS). Routing,
@@ -38,8 +38,9 @@ stopped it, and its mutants, rtl, goals, faults, levels and record checks
 did not run. R10E's full run (`runs/r10e_eco.rst`) ended SIGNOFF OPEN with
 22 checks passing. Rows that name R1 come from the first floorplan's full
 sign-off run. The picture is R16's placement. Each row names its run:
-R14E's, R15's and R16's figures were recorded in the commit that wrote
-this sentence, R14's from 4b35040 on, R10E's in e4090e5 (its stages are
+R14E's, R15's and R16's figures were recorded in e94851f and 43a4116
+(the scripts of fcb48bd for R14E, of a37ed68 and 74974bd for R15 and
+R16), R14's from 4b35040 on, R10E's in e4090e5 (its stages are
 those of b2a3a88), R11's in 81356d7, and older rows in earlier commits.
 
 | target | specification | measured | run |
