@@ -290,7 +290,7 @@ global router's total after its congestion iterations.
      - -46.8 after the tree
      - +0.080 / +0.025 after the tree, +0.043 / -0.088 on global routes
      - 34,647
-     - not recorded
+     - 769 router violations (731 Metal5 shorts), -5.485 ns setup routed with no repair
      - 82,924 / not read
      - 3,530 x 2,211
 

@@ -339,6 +339,23 @@ placed at -0.848 ns, the floorplan check passing (payload south mouth 438
 of 441); setup -1.327 ns after the tree (macro advance 1.796 / 0.570 ns,
 hold +0.080 / +0.025 ns); at global route overflow 34,647 (Metal2 2,357,
 Metal3 12,360, Metal4 5,954, Metal5 13,976), ``core_clk`` setup -2.938 ns
-and recovery -5.769 ns on global routes, hold +0.043 / -0.088 ns. R16's
-detailed route was started in its own folder at the end of this session
-and is not recorded here.
+and recovery -5.769 ns on global routes, hold +0.043 / -0.088 ns. Its
+detailed route (``make route`` in R16's folder, eight threads, 1 hour 48
+minutes with other runs beside it) ended at 769 violations after 13
+iterations (731 Metal5 shorts; 330 over ``u_dec_line1``, 164 over
+``u_dec_line3``, 68 over ``u_enc_pay1``, 65 over ``u_dec_line2``, 62 over
+``u_enc_pay0``, 39 in the logic area), no router short with a supply;
+routed with no repair: setup -5.485 ns, hold +0.012 / -0.003 ns.
+
+R15E: R15's routed database through the ECO stage (``make gds
+ECO_ROUTE_ITERATIONS=10 ECO_ANTENNA_ROUNDS=1`` in R15's folder; the
+antenna and later stages were still running when this was written). The
+ECO added 991 cells and took the wires off 6,365 nets; its router went
+79,058, 7,989, 6,048, 2,553, 2,321, 2,123, 1,965, 1,686, 1,626, 1,160 and
+834. From ``5_3_eco_summary.txt``: setup -5.990 ns before and -24.826 ns
+after at the slow corner (``u_dec_unpack``, 255 endpoints, and
+``u_dec_hlift`` at -17.437 ns), -7.188 ns at the fast corner; hold met at
+both corners (+0.129 / +0.011 ns); slew violations 1,483 to 638,
+capacitance 344 to 249; router violations 688 to 834. As on R10E and
+R14E, the ECO's rerouting makes setup much worse than its estimate; the
+cause on R15E was not read in this session.

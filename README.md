@@ -26,7 +26,9 @@ near that edge, no short with a supply), against R14's 1,917 and R10's
 did not move. Every street mouth is within its budget again. R15 has not
 been through the ECO stage. The place stage now repairs setup a second
 time after legalization (74974bd, run R16: -0.848 ns placed against
--1.706 ns), whose routing was started but is not recorded. The latest
+-1.706 ns); R16's router ended at 769 violations. On R15's routed
+database the ECO stage's rerouting took setup from -5.990 to -24.826 ns
+(run R15E), so the ECO stays unusable until the router ends near zero. The latest
 sign-off is run R14E's (R14's routed database through the ECO and antenna
 stages): 1,247 shorts and
 1,852 markers in the routing check, 79 antenna nets, setup -11.109 ns after
@@ -50,7 +52,7 @@ those of b2a3a88), R11's in 81356d7, and older rows in earlier commits.
 | hold, slow and fast corners | 0 | R16: +0.080 and +0.025 ns after the tree; R15: -0.004 and -0.081 ns routed with no repair; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R16 clock tree, R15 route, R14E and R10E sign-off |
 | macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | 1.796 ns, 0.570 ns (R15 and R16, with the macro branch's buffers 200 um apart); R14: 1.614 ns, 0.478 ns | R15 and R16 clock tree, R14 |
 | street mouths | at most 80% of the adjusted Metal2 and Metal4 tracks | every mouth within; the payload street's south mouth 438 nets against 441 (R15, R16; R14: 468) | `make check-floorplan` on R15 and R16 |
-| router violations, shorts | 0 | R15: 688 after 13 iterations, 669 of them Metal5 shorts, 543 over `u_dec_line1` and `u_dec_line3` near the band's lower edge, none with a supply; R14: 1,917 (4 with a supply); R10: 4,379; sign-off's routing check on R14E (after the ECO stage's rerouting): 1,247 shorts, 1,852 markers; R10E: 4,254 shorts, 7,599 markers; R1: 99,759 after 5 iterations | R15, R14 and R10 route stage, R14E and R10E sign-off, R1 |
+| router violations, shorts | 0 | R16: 769 after 13 iterations (731 Metal5 shorts, none with a supply); R15: 688 after 13 iterations, 669 of them Metal5 shorts, 543 over `u_dec_line1` and `u_dec_line3` near the band's lower edge, none with a supply; R14: 1,917 (4 with a supply); R10: 4,379; sign-off's routing check on R14E (after the ECO stage's rerouting): 1,247 shorts, 1,852 markers; R10E: 4,254 shorts, 7,599 markers; R1: 99,759 after 5 iterations | R16, R15, R14 and R10 route stage, R14E and R10E sign-off, R1 |
 | antenna | no violation | 79 nets after one antenna round (1,983 diodes; 1,301 before it) | R14E sign-off; R10E: 111 |
 | static drop, five taps a rail | at most 1.6% | 1.23% VDD, 1.39% VSS with the one-row SRAM stacks (R14E); 1.10% and 1.25% (R10E; R1: 20.0% and 21.3%) | R14E and R10E sign-off (ir) |
 | DRC, LVS | no marker, clean | DRC: 106 width and spacing markers and TM2.c (R10E: 471; R1: 10,280); LVS: 88 shorts, VDD and VSS among them (R10E: 179) | R14E sign-off (drc, lvs) |
