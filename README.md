@@ -40,7 +40,8 @@ stopped it, and its mutants, rtl, goals, faults, levels and record checks
 did not run. R10E's full run (`runs/r10e_eco.rst`) ended SIGNOFF OPEN with
 22 checks passing. Rows that name R1 come from the first floorplan's full
 sign-off run. The picture is R16's placement. Each row names its run:
-R14E's, R15's and R16's figures were recorded in e94851f and 43a4116
+R14E's, R15's, R15E's and R16's figures were recorded in e94851f, 43a4116
+and 456a72f
 (the scripts of fcb48bd for R14E, of a37ed68 and 74974bd for R15 and
 R16), R14's from 4b35040 on, R10E's in e4090e5 (its stages are
 those of b2a3a88), R11's in 81356d7, and older rows in earlier commits.
