@@ -6,8 +6,15 @@ read_sdc constraints/func.sdc
 
 # ROUTING RESOURCES
 # Metal2 is kept emptiest because crowding it slows detailed routing most.
+# Metal3 carries no cell pins and keeps 70% of its tracks. With 50% (runs
+# R9 to R16) the global router overflowed by 34,647 on R16 and laid guides
+# on Metal3 and Metal4 over the macros, which block both; the detailed
+# router then crossed the macros' lower ends with upright Metal5 jogs, and
+# its residue (731 Metal5 shorts on R16) lies there. With 70% on R16's
+# placement (run R17) the overflow was 17,652 and the guides over the
+# macros on a blocked layer fell from 96,725 to 57,939 um.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # GLOBAL ROUTE

@@ -558,10 +558,12 @@ Global route
 
 ``make groute`` runs ``flow/groute.tcl`` on ``4_1_spares.odb`` and writes
 ``5_1_groute.odb``. Signals and clocks route on Metal2 to Metal5 over the
-floorplan's tracks. The layer adjustments are 0.65 on Metal2, 0.5 on Metal3
+floorplan's tracks. The layer adjustments are 0.65 on Metal2, 0.3 on Metal3
 and 0.15 on Metal4 and Metal5, which keeps Metal2 free for pin access and
-speeds up detailed routing; the floorplan check reads the same numbers for
-the street mouths. Congestion is allowed through, and the extra congestion
+speeds up detailed routing; the floorplan check reads the Metal2 and Metal4
+numbers for the street mouths. Metal3 kept only half its tracks up to run
+R16, and the global router then overflowed by 34,647 and laid guides over
+the macros on layers that they block (run R17's record). Congestion is allowed through, and the extra congestion
 iterations are capped at 15, because each takes close to a minute on this
 block. Timing is reported on global-route parasitics and by mode, antennas
 are checked, and the stage ends there: the repair that once followed never
