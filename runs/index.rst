@@ -293,6 +293,26 @@ global router's total after its congestion iterations.
      - 769 router violations (731 Metal5 shorts), -5.485 ns setup routed with no repair
      - 82,924 / not read
      - 3,530 x 2,211
+   * - R17
+     - a2fe7ef
+     - R16's placement, Metal3 at 70% in the global router (93bc708); detailed route
+     - -2.718 on global routes, -5.432 routed with no repair
+     - -79.8 on global routes, -2,660 routed
+     - +0.111 / -0.048 on global routes, +0.044 / -0.019 routed
+     - 17,652
+     - 445 router violations (302 Metal5 shorts), none with a supply
+     - 82,924 / not read
+     - 3,530 x 2,211
+   * - R18
+     - a2fe7ef
+     - R16 with a routability-driven global placement; stopped after the place stage (inflation 0.06% to 0.11%)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 82,924 / not read
+     - 3,530 x 2,211
 
 P6 differs from P5 only in ``flow/ties.tcl``: a port tied to a constant had
 been moved off the net named after it, so the written netlist drove that
@@ -327,11 +347,14 @@ thins the SRAM grid's stacks over the macros
 (``r13_r14_seeds_and_stacks.rst``). R14E takes R14 through the ECO and
 antenna stages, and R15 moves the precinct pair between the encoder and
 decoder line pairs, and R16 adds a second setup repair to the place
-stage (``r14e_r15_band_order.rst``).
+stage (``r14e_r15_band_order.rst``). R17 gives Metal3 70% of its tracks in
+the global router; R18 tried a routability-driven placement and was
+stopped (``r17_metal3_guides.rst``).
 
 Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 ``p5_setup_repair.rst``, ``p6_signoff_checks.rst``, ``cts7_groute.rst``,
 ``r1_grid_streets.rst``, ``r1_route_signoff.rst``, ``r2_east_streets.rst``, ``r3_grid_rails.rst``,
 ``r4_r6_turned_macros.rst``, ``r1_supply_short.rst`` (the trace of R1's
 VDD-to-VSS short), ``r10_route.rst``, ``r10e_eco.rst``, ``r11_low_pairs_raised.rst``,
-``r13_r14_seeds_and_stacks.rst``, ``r14e_r15_band_order.rst``.
+``r13_r14_seeds_and_stacks.rst``, ``r14e_r15_band_order.rst``,
+``r17_metal3_guides.rst``.

@@ -15,22 +15,21 @@ edge.
 ![placed layout](doc/layout_placed.png)
 
 **Status: not signed off.** The turned-macro floorplan (frozen split plan,
-RTL a2fe7ef) does not yet route, but its detailed router now comes close.
-Run R15 (a37ed68, `runs/r14e_r15_band_order.rst`) moved the precinct pair
-between the encoder and decoder line pairs, because R14's residue was the
-encoder's precinct write data and the decoder's line write data crossing
-each other along the band's lower edge. R15's router ended at 688
-violations (669 Metal5 shorts, most over `u_dec_line1` and `u_dec_line3`
-near that edge, no short with a supply), against R14's 1,917 and R10's
-4,379; its global route overflows by 34,503 (R14: 37,192) and the pins
-did not move. Every street mouth is within its budget again. R15 has not
-been through the ECO stage. The place stage now repairs setup a second
-time after legalization (74974bd, run R16: -0.848 ns placed against
--1.706 ns); R16's router ended at 769 violations. On R15's routed
-database the ECO stage's rerouting took setup from -5.990 to -24.826 ns
-(run R15E), so the ECO stays unusable until the router ends near zero. The latest
-sign-off is run R14E's (R14's routed database through the ECO and antenna
-stages): 1,247 shorts and
+RTL a2fe7ef) does not yet route clean, but its detailed router comes
+closer with each run. Run R17 (`runs/r17_metal3_guides.rst`) took R16's
+placement through global routing with Metal3 at 70% of its tracks instead of
+50% (93bc708): the global router had let guides through on Metal3 and Metal4
+over the macros, which block both, and the detailed router's residue lay
+exactly there, as upright Metal5 jogs crossing other nets. R17's global
+route overflows by 17,652 (R16: 34,647), and its router ended at 445
+violations (R16: 769, R15: 688, R14: 1,917), none with a supply; most of
+what is left lies over the payload macro's lowest 40 um and in the logic
+area. Routed with no repair, setup is -5.432 ns (R16: -5.485 ns). The ECO
+stage is not usable yet: on a routed database it lays every net again,
+gives the nets it unwired long detours and let the legalizer take its
+buffers up to 837 um from their pins; a probe on R16 with both causes
+treated still ended at -9.045 ns. The latest sign-off is run R14E's (R14's
+routed database through the ECO and antenna stages): 1,247 shorts and
 1,852 markers in the routing check, 79 antenna nets, setup -11.109 ns after
 the ECO's rerouting, 88 LVS shorts and 106 DRC markers, while the static
 drop on the one-row SRAM stacks passes (1.23% VDD, 1.39% VSS). Routing,
@@ -39,21 +38,22 @@ antenna, drc, lvs, slack, clocks and electrical are open, each a row of
 stopped it, and its mutants, rtl, goals, faults, levels and record checks
 did not run. R10E's full run (`runs/r10e_eco.rst`) ended SIGNOFF OPEN with
 22 checks passing. Rows that name R1 come from the first floorplan's full
-sign-off run. The picture is R16's placement. Each row names its run:
-R14E's, R15's, R15E's and R16's figures were recorded in e94851f, 43a4116
-and 456a72f
-(the scripts of fcb48bd for R14E, of a37ed68 and 74974bd for R15 and
-R16), R14's from 4b35040 on, R10E's in e4090e5 (its stages are
-those of b2a3a88), R11's in 81356d7, and older rows in earlier commits.
+sign-off run. The picture is R16's placement, which R17 shares. Each row
+names its run: R17's figures were recorded in the commit that added its
+record (the scripts of 93bc708, with R16's stages of 74974bd), R14E's,
+R15's, R15E's and R16's in e94851f, 43a4116 and 456a72f (the scripts of
+fcb48bd for R14E, of a37ed68 and 74974bd for R15 and R16), R14's from
+4b35040 on, R10E's in e4090e5 (its stages are those of b2a3a88), R11's in
+81356d7, and older rows in earlier commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| global route overflow | 0 | 34,503 with the stage's adjustments (R15, precinct pair moved), 34,647 (R16, the place stage's second setup repair); 37,192 (R14); 38,227 (R9, R10); 3,592 on the raw tracks (trial on R9's database); R1: 74,644 | R15, R16, R14, R9, R10 |
-| `core_clk` setup, slow corner | 0 | R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes; R15: -2.080 ns after the tree, -3.598 ns on global routes, -5.990 ns routed with no repair (`u_dec_hlift`, 2,056 endpoints); R14: -0.071 ns after the tree, -6.994 ns routed with no repair; R14E sign-off after the ECO stage's rerouting: -11.109 ns (2,462 endpoints; -1.251 ns was the resizer's estimate before rerouting); R10E: -8.584 ns | R16, R15 stages, R14, R14E and R10E sign-off |
-| hold, slow and fast corners | 0 | R16: +0.080 and +0.025 ns after the tree; R15: -0.004 and -0.081 ns routed with no repair; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R16 clock tree, R15 route, R14E and R10E sign-off |
+| global route overflow | 0 | 17,652 with the stage's adjustments (R17, Metal3 at 70%); 34,647 (R16) and 34,503 (R15) with Metal3 at 50%; 37,192 (R14); R1: 74,644 | R17, R16, R15, R14 |
+| `core_clk` setup, slow corner | 0 | R17: -2.718 ns on global routes, -5.432 ns routed with no repair (`u_mbist` read comparison; `u_dec_hlift` -3.913 ns on 1,701 endpoints); R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes, -5.485 ns routed; R14E sign-off after the ECO stage's rerouting: -11.109 ns (2,462 endpoints); R10E: -8.584 ns | R17 and R16 stages, R14E and R10E sign-off |
+| hold, slow and fast corners | 0 | R17: +0.044 and -0.019 ns routed with no repair; R16: +0.080 and +0.025 ns after the tree; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R17 route, R16 clock tree, R14E and R10E sign-off |
 | macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | 1.796 ns, 0.570 ns (R15 and R16, with the macro branch's buffers 200 um apart); R14: 1.614 ns, 0.478 ns | R15 and R16 clock tree, R14 |
 | street mouths | at most 80% of the adjusted Metal2 and Metal4 tracks | every mouth within; the payload street's south mouth 438 nets against 441 (R15, R16; R14: 468) | `make check-floorplan` on R15 and R16 |
-| router violations, shorts | 0 | R16: 769 after 13 iterations (731 Metal5 shorts, none with a supply); R15: 688 after 13 iterations, 669 of them Metal5 shorts, 543 over `u_dec_line1` and `u_dec_line3` near the band's lower edge, none with a supply; R14: 1,917 (4 with a supply); R10: 4,379; sign-off's routing check on R14E (after the ECO stage's rerouting): 1,247 shorts, 1,852 markers; R10E: 4,254 shorts, 7,599 markers; R1: 99,759 after 5 iterations | R16, R15, R14 and R10 route stage, R14E and R10E sign-off, R1 |
+| router violations, shorts | 0 | R17: 445 after 13 iterations (302 Metal5 shorts; 179 over `u_enc_pay0`, 111 over the decoder line macros, 148 in the logic area), none with a supply; R16: 769; R15: 688; R14: 1,917; R10: 4,379; sign-off's routing check on R14E (after the ECO stage's rerouting): 1,247 shorts, 1,852 markers; R1: 99,759 after 5 iterations | R17, R16, R15, R14 and R10 route stage, R14E sign-off, R1 |
 | antenna | no violation | 79 nets after one antenna round (1,983 diodes; 1,301 before it) | R14E sign-off; R10E: 111 |
 | static drop, five taps a rail | at most 1.6% | 1.23% VDD, 1.39% VSS with the one-row SRAM stacks (R14E); 1.10% and 1.25% (R10E; R1: 20.0% and 21.3%) | R14E and R10E sign-off (ir) |
 | DRC, LVS | no marker, clean | DRC: 106 width and spacing markers and TM2.c (R10E: 471; R1: 10,280); LVS: 88 shorts, VDD and VSS among them (R10E: 179) | R14E sign-off (drc, lvs) |
@@ -109,24 +109,23 @@ Closed:
 
 Open (each a row of `signoff/pending` unless noted):
 
-- Routing. R15's router ended at 688 violations, 669 of them Metal5
-  shorts, 543 over `u_dec_line1` and `u_dec_line3` within 100 um of the
-  band's lower edge: the decoder's line write data and the coefficient
-  pair's read data still run along that edge over the macros. Its global
-  route overflows by 34,503 with the stage's adjustments. More router
-  iterations do not clear such a residue (a second router call on R14 went
-  from 1,917 to 1,725 in ten iterations). The global router reads 0 to 6
-  of 17 Metal5 tracks a gcell over `u_enc_pay0`; a probe with every
-  supply shape with Metal5 removed there read the same, so the reading
-  comes from the global router's handling of the macro, which was not
-  traced further. Closing Metal5 over every macro moved the load to Metal3
-  (56,222); raising the low pairs (R11) gave 45,677; moving units into the
-  east part by script (R12) gave 266,126; a fence (R13b) gave 94,244.
+- Routing. R17's router ended at 445 violations, 302 of them Metal5
+  shorts: 179 over the payload macro's lowest 40 um, above the AXI pins,
+  111 over the decoder line macros and 148 in the logic area. Its global
+  route still overflows by 17,652 with the stage's adjustments, and the
+  guides on a blocked layer over the macros, which the detailed router can
+  only lay on Metal5, are 57,939 um long (R16: 96,725), 34,698 um of them
+  over `u_enc_pay0`. Whether more iterations in one router call clear the
+  rest was being tried at this commit (R17 with 30 iterations in a folder
+  of its own). A second router call on R14 had gone from 1,917 to 1,725 in
+  ten iterations.
 - Slack, electrical limits, clock-pin slew and antennas stand at R14E's
   figures (the ECO and antenna stages on R14's routed database). The ECO
-  stage repairs by estimate, and rerouting 6,929 nets on a layout whose
-  routing has not converged undoes the setup repair (-1.251 ns estimated,
-  -11.109 ns after rerouting). Clock-pin slew is down to 214.63 ps on 8
+  stage repairs by estimate, and its detailed route lays every net again
+  (70,628 violations after its first iteration on R16's probe), so the
+  repair's gain is lost: the incremental global route gives a share of the
+  unwired nets long detours, and the legalizer took the repair's buffers
+  for macro pins up to 837 um away (R17's record). Clock-pin slew is down to 214.63 ps on 8
   pins (R10E: 1,007.2 ps on 11).
 - The place stage's setup repair builds chains of single-load buffers
   (62 `rebuffer` cells in series on R15's worst path); the second repair
