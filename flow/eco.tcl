@@ -6,6 +6,7 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 
 source flow/extract.tcl
+source flow/eco_guides.tcl
 
 # ROUTER SETTINGS
 # The stage's own number unless make passes another: at most ten router
@@ -112,7 +113,28 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $locked] cells locked for legalization"
+set repaired_at {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set repaired_at [$inst getName] [$inst getLocation]
+  }
+}
+move_off_macros
 legalize
+# How far legalization took the repaired cells from where the repair put
+# them; a buffer far from its pin undoes its repair.
+set far 0
+set farthest 0.0
+dict for {name location} $repaired_at {
+  lassign $location x0 y0
+  lassign [[$block findInst $name] getLocation] x1 y1
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance > 50} {
+    incr far
+  }
+  set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "eco: %d repaired cells moved more than 50 um by legalization, %.1f um at most" $far $farthest]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -152,7 +174,9 @@ foreach name [lsort -unique $touched] {
   }
 }
 puts "eco: [expr {[dict size $cells_after] - [dict size $cells_before]}] cells added, wires removed from $unwired nets"
+set old_guides [snapshot_guides [lsort -unique $touched]]
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_3_eco_congestion.rpt
+restore_detoured_guides [lsort -unique $touched] $old_guides $cells_before
 
 # DETAILED ROUTE
 set route_args [list -save_guide_updates -verbose 1 -droute_end_iter $route_iterations]

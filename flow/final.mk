@@ -15,7 +15,7 @@ eco: route
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_3_eco_extract.log flow/eco_extract.tcl
 	$(STAGE) $(FLOW_BUILD)/5_3_eco.sha256 $(FLOW_BUILD)/5_3_eco.odb \
-	  $(FLOW_BUILD)/5_3_eco_extract.sha256 flow/setup.tcl flow/eco.tcl flow/extract.tcl flow/report.tcl $(SDC_FILES) -- \
+	  $(FLOW_BUILD)/5_3_eco_extract.sha256 flow/setup.tcl flow/eco.tcl flow/eco_guides.tcl flow/extract.tcl flow/report.tcl $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl

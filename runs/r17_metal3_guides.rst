@@ -243,5 +243,30 @@ ended at -9.045 ns (R16 routed, unrepaired: -5.485 ns); hold +0.111 and
 net laid far round again.
 
 The same probe without the two changes (the same repair, then the same
-router and extraction) was still running when this was written, so the
-two are not yet compared on equal terms.
+router and extraction, same thread counts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO as in 89149fc
+     - with both treatments
+   * - router after iterations 0, 1, 2, 10
+     - 80,807 / 8,493 / 6,222 / 933
+     - 70,628 / 7,596 / 5,616 / 855
+   * - setup WNS, slow / fast (ns)
+     - -16.191 / -5.838
+     - -9.045 / -2.109
+   * - hold WNS, slow / fast (ns)
+     - +0.109 / +0.026
+     - +0.111 / +0.024
+   * - worst path
+     - ``u_dec_hlift`` into ``s1_previous[14]``, with ``_39618_`` driving
+       0.992 pF (10.0 ns)
+     - the same endpoint, ``_39618_`` driving 1.064 pF (3.1 ns)
+
+Both treatments are in the ECO stage now (``flow/eco_guides.tcl``), with
+the cell at the band's top counted as beside a street. They halve the
+ECO's loss of setup on R16 but do not remove it: the repaired layout still
+ends 3.6 ns worse than the unrepaired one, because the stage's router lays
+every net again and some nets again run far round.

@@ -590,12 +590,14 @@ Detailed route and post-route stages
        iterations), router shorts with a supply counted, extraction per
        corner and timing
    * - ``eco``
-     - ``flow/eco_extract.tcl``, ``flow/eco.tcl``
+     - ``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``eco_guides.tcl``
      - ``5_3_eco.odb``
      - extraction in a session of its own, ``repair_design``, setup and
-       hold repair, legalization with the old cells locked, wires removed
-       from the touched nets, incremental global route, detailed route
-       (``ECO_ROUTE_ITERATIONS``, 10), before and after summary
+       hold repair, new cells on a macro moved to the nearest row (a
+       street's joining its group), legalization with the old cells
+       locked, wires removed from the touched nets, incremental global
+       route, old guides back on nets that it routed far round, detailed
+       route (``ECO_ROUTE_ITERATIONS``, 10), before and after summary
    * - ``antenna``
      - ``flow/antenna.tcl``
      - ``5_4_antenna.odb``
@@ -826,10 +828,15 @@ repair):
 
 Open items of these stages:
 
-* The turned-macro floorplan does not route: R10's router left 4,379
-  violations, Metal5 shorts over ``u_enc_pay0`` and ``u_dec_line3`` above
-  all, and the ECO stage's setup repair is undone by rerouting on that
-  layout (R10E, ``runs/r10e_eco.rst``).
+* The turned-macro floorplan does not route clean: R17's router left 445
+  violations, Metal5 shorts over ``u_enc_pay0``'s lowest 40 um and over
+  the decoder line macros above all (``runs/r17_metal3_guides.rst``).
+* The ECO stage's detailed route lays every net again, and the setup that
+  its repair gains is lost on the way (R10E, R14E, R15E; R17's record):
+  the incremental global route gives a share of the unwired nets long
+  detours, and the legalizer moved repaired cells far. The stage's two
+  treatments (cells off the macros, old guides for detoured nets) reduce
+  both but do not remove them.
 * The global placer diverges on this block and keeps its snapshot at
   overflow 0.19 to 0.22, leaving the rest to legalization (R10, R11); the
   cause was not traced.
