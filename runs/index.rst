@@ -303,6 +303,16 @@ global router's total after its congestion iterations.
      - 445 router violations (302 Metal5 shorts), none with a supply
      - 82,924 / not read
      - 3,530 x 2,211
+   * - R17E
+     - a2fe7ef
+     - R17's routed database through the ECO stage of 49cd228 (10 router iterations)
+     - -8.394 after the ECO
+     - -1,812 after the ECO
+     - +0.051 / +0.024 after the ECO
+     - not run
+     - 594 router violations after the ECO
+     - 82,924 / not read
+     - 3,530 x 2,211
    * - R18
      - a2fe7ef
      - R16 with a routability-driven global placement; stopped after the place stage (inflation 0.06% to 0.11%)

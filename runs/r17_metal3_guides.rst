@@ -266,7 +266,56 @@ router and extraction, same thread counts):
      - the same endpoint, ``_39618_`` driving 1.064 pF (3.1 ns)
 
 Both treatments are in the ECO stage now (``flow/eco_guides.tcl``), with
-the cell at the band's top counted as beside a street. They halve the
-ECO's loss of setup on R16 but do not remove it: the repaired layout still
-ends 3.6 ns worse than the unrepaired one, because the stage's router lays
+the cell at the band's top counted as beside a street. They cut the
+ECO's loss of setup on R16 from 10.7 to 3.6 ns but do not remove it: the
+repaired layout still ends 3.6 ns worse than the unrepaired one, because the stage's router lays
 every net again and some nets again run far round.
+
+Run R17E: R17 through the ECO stage
+-----------------------------------
+
+``make eco ECO_ROUTE_ITERATIONS=10`` on R17's routed database with the
+stage of 49cd228 (eight threads, 92 minutes with other runs beside it).
+The repair added 864 cells and took the wires off 6,464 nets; 180 new
+cells stood on a macro and were moved to the nearest row (158 into a
+street), and still 281 repaired cells moved more than 50 um in
+legalization, 790.0 um at most (which cells was not read); 271 nets came
+out of the incremental global route detoured, and 96 of them got their old
+guides back. Its router went 68,481, 6,403, 4,558, 1,497, 1,219, 1,148,
+1,079, 1,008, 952 and 740, and the stage's last count is 594. From
+``5_3_eco_summary.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R17 routed
+     - R17E
+   * - setup WNS / TNS, slow (ns)
+     - -5.432 / -2,660.3
+     - -8.394 / -1,812.0
+   * - setup WNS / TNS, fast (ns)
+     - +1.670 / 0
+     - -0.648 / -1.927
+   * - hold WNS, slow / fast (ns)
+     - +0.044 / -0.019
+     - +0.051 / +0.024
+   * - slew / capacitance violations, slow
+     - 1,235 / 329
+     - 292 / 200
+   * - router violations
+     - 445
+     - 594
+   * - antenna nets
+     - 1,269
+     - 1,238
+
+Worst paths after the ECO (``5_3_eco_timing.txt``): ``u_dec_hlift``
+-8.394 ns on 1,739 endpoints (``fifo_count[1]`` to ``s1_lo[14]``, 32
+levels, the path that carries the place stage's chain of rebuffer cells),
+``u_mbist`` -6.355 ns (the read comparison), ``u_dec_unpack`` -1.132 ns
+(routed, unrepaired: -3.491 ns). Against R14E (-6.994 to -12.971 ns) and
+R15E (-5.990 to -24.826 ns), the stage now loses less, and it mends hold,
+slew and capacitance, but its router still ends above the route stage's.
+R17E's antenna, final and GDS stages were started after this was written.
+

@@ -27,8 +27,11 @@ what is left lies over the payload macro's lowest 40 um and in the logic
 area. Routed with no repair, setup is -5.432 ns (R16: -5.485 ns). The ECO
 stage is not usable yet: on a routed database it lays every net again,
 gives the nets it unwired long detours and let the legalizer take its
-buffers up to 837 um from their pins; a probe on R16 with both causes
-treated still ended at -9.045 ns. The latest sign-off is run R14E's (R14's
+buffers up to 837 um from their pins. Both are now treated in the stage
+(49cd228): a probe on R16 ended at -9.045 ns with them and -16.191 ns
+without, against -5.485 ns unrepaired, and on R17 (run R17E) the stage
+took setup from -5.432 to -8.394 ns while it met hold at both corners and
+cut slew misses from 1,235 to 292; its router ended at 594. The latest sign-off is run R14E's (R14's
 routed database through the ECO and antenna stages): 1,247 shorts and
 1,852 markers in the routing check, 79 antenna nets, setup -11.109 ns after
 the ECO's rerouting, 88 LVS shorts and 106 DRC markers, while the static
@@ -49,8 +52,8 @@ fcb48bd for R14E, of a37ed68 and 74974bd for R15 and R16), R14's from
 | target | specification | measured | run |
 |---|---|---|---|
 | global route overflow | 0 | 17,652 with the stage's adjustments (R17, Metal3 at 70%); 34,647 (R16) and 34,503 (R15) with Metal3 at 50%; 37,192 (R14); R1: 74,644 | R17, R16, R15, R14 |
-| `core_clk` setup, slow corner | 0 | R17: -2.718 ns on global routes, -5.432 ns routed with no repair (`u_mbist` read comparison; `u_dec_hlift` -3.913 ns on 1,701 endpoints); R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes, -5.485 ns routed; R14E sign-off after the ECO stage's rerouting: -11.109 ns (2,462 endpoints); R10E: -8.584 ns | R17 and R16 stages, R14E and R10E sign-off |
-| hold, slow and fast corners | 0 | R17: +0.044 and -0.019 ns routed with no repair; R16: +0.080 and +0.025 ns after the tree; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R17 route, R16 clock tree, R14E and R10E sign-off |
+| `core_clk` setup, slow corner | 0 | R17: -2.718 ns on global routes, -5.432 ns routed with no repair (`u_mbist` read comparison; `u_dec_hlift` -3.913 ns on 1,701 endpoints), -8.394 ns after the ECO stage (R17E, `u_dec_hlift`, 1,739 endpoints); R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes, -5.485 ns routed; R14E sign-off after the ECO stage's rerouting: -11.109 ns (2,462 endpoints); R10E: -8.584 ns | R17, R17E and R16 stages, R14E and R10E sign-off |
+| hold, slow and fast corners | 0 | R17E: +0.051 and +0.024 ns after the ECO stage; R17: +0.044 and -0.019 ns routed with no repair; R16: +0.080 and +0.025 ns after the tree; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R17E ECO stage, R17 route, R16 clock tree, R14E and R10E sign-off |
 | macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | 1.796 ns, 0.570 ns (R15 and R16, with the macro branch's buffers 200 um apart); R14: 1.614 ns, 0.478 ns | R15 and R16 clock tree, R14 |
 | street mouths | at most 80% of the adjusted Metal2 and Metal4 tracks | every mouth within; the payload street's south mouth 438 nets against 441 (R15, R16; R14: 468) | `make check-floorplan` on R15 and R16 |
 | router violations, shorts | 0 | R17: 445 after 13 iterations (302 Metal5 shorts; 179 over `u_enc_pay0`, 111 over the decoder line macros, 148 in the logic area), none with a supply; R16: 769; R15: 688; R14: 1,917; R10: 4,379; sign-off's routing check on R14E (after the ECO stage's rerouting): 1,247 shorts, 1,852 markers; R1: 99,759 after 5 iterations | R17, R16, R15, R14 and R10 route stage, R14E sign-off, R1 |
