@@ -313,6 +313,16 @@ global router's total after its congestion iterations.
      - 594 router violations after the ECO
      - 82,924 / not read
      - 3,530 x 2,211
+   * - R17L
+     - a2fe7ef
+     - R17's global route, route stage with 30 router iterations in one call; stopped at iteration 18 by the session's end
+     - not read
+     - not read
+     - not read
+     - 17,652
+     - 167 router violations after iterations 15 and 16, 377 after 17
+     - 82,924 / not read
+     - 3,530 x 2,211
    * - R18
      - a2fe7ef
      - R16 with a routability-driven global placement; stopped after the place stage (inflation 0.06% to 0.11%)

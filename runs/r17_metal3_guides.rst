@@ -317,5 +317,51 @@ levels, the path that carries the place stage's chain of rebuffer cells),
 (routed, unrepaired: -3.491 ns). Against R14E (-6.994 to -12.971 ns) and
 R15E (-5.990 to -24.826 ns), the stage now loses less, and it mends hold,
 slew and capacitance, but its router still ends above the route stage's.
-R17E's antenna, final and GDS stages were started after this was written.
+R17E's antenna, final and GDS stages then ran (``make gds
+ECO_ROUTE_ITERATIONS=10 ECO_ANTENNA_ROUNDS=1``): one antenna round put in
+2,046 diodes, antenna nets 1,238 before and 72 after, router 566
+violations after it, setup -8.370 ns and hold +0.074 / +0.021 ns at the
+slow and fast corners (``5_4_antenna_timing.txt``); fill ended. No
+sign-off was run on R17E.
+
+Run R17L: more router iterations in one call
+--------------------------------------------
+
+R17L repeats R17's route stage on R17's global route, in a folder of its
+own, with ``-droute_end_iter 30`` in place of 12 (eight threads, started
+with R17's stamps). Its iterations 0 to 12 equal R17's, count for count,
+which shows that the router repeats exactly at a fixed thread count. After
+that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+   * - violations
+     - 445
+     - 412
+     - 241
+     - 167
+     - 167
+     - 377
+   * - minutes
+     - 26
+     - 10
+     - 21
+     - 33
+     - 26
+     - 4
+
+The residue keeps falling in one call, unlike in a second call on R14
+(1,917 to 1,725 in ten iterations), but slowly and at up to half an hour an
+iteration, mostly one worker at a time; the rise at iteration 17 comes with
+the router's next stage of its schedule. The run was at iteration 18
+when this was written and stops with the session, so it is not known
+whether it reaches zero; its database was not saved.
 

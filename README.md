@@ -118,10 +118,10 @@ Open (each a row of `signoff/pending` unless noted):
   route still overflows by 17,652 with the stage's adjustments, and the
   guides on a blocked layer over the macros, which the detailed router can
   only lay on Metal5, are 57,939 um long (R16: 96,725), 34,698 um of them
-  over `u_enc_pay0`. Whether more iterations in one router call clear the
-  rest was being tried at this commit (R17 with 30 iterations in a folder
-  of its own). A second router call on R14 had gone from 1,917 to 1,725 in
-  ten iterations.
+  over `u_enc_pay0`. More iterations in one router call keep lowering
+  the residue (run R17L: 445, 412, 241, 167, 167 at iterations 12 to 16,
+  then 377 at iteration 17 as the router's schedule moves on), at up to
+  half an hour an iteration; whether it reaches zero is not known.
 - Slack, electrical limits, clock-pin slew and antennas stand at R14E's
   figures (the ECO and antenna stages on R14's routed database). The ECO
   stage repairs by estimate, and its detailed route lays every net again
