@@ -2,9 +2,10 @@
 # The kit's rules hold one nominal corner. The slow corner reads the
 # extracted capacitance 12% high and the fast corner 12% low, as sign-off
 # does, so that the slack here is the one sign-off will see. Cuts take the
-# technology LEF's resistances during extraction, because setRC.tcl sets
-# them ten times lower for estimates, and the estimate values are restored
-# afterwards.
+# technology LEF's resistances during extraction, because the kit's
+# setRC.tcl sets them ten times lower for estimates (flow/layer_rc.tcl puts
+# Via1 to Via4 back at the LEF's 20 ohms, the other cuts keep the kit's
+# estimate), and the estimate values are restored afterwards.
 set kit_cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 define_process_corner -ext_model_index 0 X
 

@@ -11,18 +11,18 @@ ECO_ANTENNA_ROUNDS ?= 3
 
 eco: route
 	$(STAGE) $(FLOW_BUILD)/5_3_eco_extract.sha256 $(FLOW_BUILD)/5_3_eco_before_slow.spef \
-	  $(FLOW_BUILD)/5_2_route.sha256 flow/setup.tcl flow/eco_extract.tcl flow/extract.tcl $(SDC_FILES) -- \
+	  $(FLOW_BUILD)/5_2_route.sha256 flow/setup.tcl flow/layer_rc.tcl flow/eco_extract.tcl flow/extract.tcl $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_3_eco_extract.log flow/eco_extract.tcl
 	$(STAGE) $(FLOW_BUILD)/5_3_eco.sha256 $(FLOW_BUILD)/5_3_eco.odb \
-	  $(FLOW_BUILD)/5_3_eco_extract.sha256 flow/setup.tcl flow/eco.tcl flow/eco_guides.tcl flow/extract.tcl flow/report.tcl $(SDC_FILES) -- \
+	  $(FLOW_BUILD)/5_3_eco_extract.sha256 flow/setup.tcl flow/layer_rc.tcl flow/eco.tcl flow/eco_guides.tcl flow/extract.tcl flow/report.tcl $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
 
 antenna: eco
 	$(STAGE) $(FLOW_BUILD)/5_4_antenna.sha256 $(FLOW_BUILD)/5_4_antenna.odb \
-	  $(FLOW_BUILD)/5_3_eco.sha256 flow/setup.tcl flow/antenna.tcl flow/extract.tcl flow/report.tcl $(SDC_FILES) -- \
+	  $(FLOW_BUILD)/5_3_eco.sha256 flow/setup.tcl flow/layer_rc.tcl flow/antenna.tcl flow/extract.tcl flow/report.tcl $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_4_antenna.log flow/antenna.tcl
@@ -40,7 +40,7 @@ STREAM_TECH := $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map
 
 final: antenna
 	$(STAGE) $(FLOW_BUILD)/6_final.sha256 $(FLOW_BUILD)/6_final.v \
-	  $(FLOW_BUILD)/5_4_antenna.sha256 flow/setup.tcl flow/final.tcl $(SDC_FILES) -- \
+	  $(FLOW_BUILD)/5_4_antenna.sha256 flow/setup.tcl flow/layer_rc.tcl flow/final.tcl $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" ROUTED_STAGE=5_4_antenna \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
 
@@ -121,6 +121,6 @@ density-check-bad: gds
 
 eco-names: final
 	$(STAGE) $(FLOW_BUILD)/6_1_names.sha256 $(FLOW_BUILD)/6_1_names.odb \
-	  $(FLOW_BUILD)/6_final.sha256 flow/setup.tcl flow/eco_names.tcl -- \
+	  $(FLOW_BUILD)/6_final.sha256 flow/setup.tcl flow/layer_rc.tcl flow/eco_names.tcl -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/6_1_names.log flow/eco_names.tcl

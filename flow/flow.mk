@@ -28,26 +28,26 @@ synth:
 # FLOORPLAN, SCAN FLOPS, GRID, PLACEMENT
 floorplan: synth
 	$(STAGE) $(FLOW_BUILD)/2_floorplan.sha256 $(FLOW_BUILD)/2_floorplan.odb \
-	  $(FLOW_BUILD)/1_synth.sha256 flow/setup.tcl flow/floorplan.tcl flow/pin_order.txt flow/report.tcl \
+	  $(FLOW_BUILD)/1_synth.sha256 flow/setup.tcl flow/layer_rc.tcl flow/floorplan.tcl flow/pin_order.txt flow/report.tcl \
 	  $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/2_floorplan.log flow/floorplan.tcl
 
 scan: floorplan
 	$(STAGE) $(FLOW_BUILD)/2_scan.sha256 $(FLOW_BUILD)/2_scan.odb \
-	  $(FLOW_BUILD)/2_floorplan.sha256 flow/setup.tcl flow/scan.tcl $(SDC_FILES) -- \
+	  $(FLOW_BUILD)/2_floorplan.sha256 flow/setup.tcl flow/layer_rc.tcl flow/scan.tcl $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/2_scan.log flow/scan.tcl
 
 power: scan
 	$(STAGE) $(FLOW_BUILD)/2_power.sha256 $(FLOW_BUILD)/2_power.odb \
-	  $(FLOW_BUILD)/2_scan.sha256 flow/setup.tcl flow/power.tcl checks/check_grid.tcl $(SDC_FILES) -- \
+	  $(FLOW_BUILD)/2_scan.sha256 flow/setup.tcl flow/layer_rc.tcl flow/power.tcl checks/check_grid.tcl $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/2_power.log flow/power.tcl
 
 place: power
 	$(STAGE) $(FLOW_BUILD)/3_place.sha256 $(FLOW_BUILD)/3_place.odb \
-	  $(FLOW_BUILD)/2_power.sha256 flow/setup.tcl flow/place.tcl flow/ties.tcl flow/stitch.tcl \
+	  $(FLOW_BUILD)/2_power.sha256 flow/setup.tcl flow/layer_rc.tcl flow/place.tcl flow/ties.tcl flow/stitch.tcl \
 	  flow/report.tcl $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/3_place.log flow/place.tcl
@@ -113,13 +113,13 @@ picture: place
 
 cts: place
 	$(STAGE) $(FLOW_BUILD)/4_cts.sha256 $(FLOW_BUILD)/4_cts.odb \
-	  $(FLOW_BUILD)/3_place.sha256 flow/setup.tcl flow/cts.tcl flow/report.tcl $(SDC_FILES) -- \
+	  $(FLOW_BUILD)/3_place.sha256 flow/setup.tcl flow/layer_rc.tcl flow/cts.tcl flow/report.tcl $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/4_cts.log flow/cts.tcl
 
 groute: spares
 	$(STAGE) $(FLOW_BUILD)/5_1_groute.sha256 $(FLOW_BUILD)/5_1_groute.odb \
-	  $(FLOW_BUILD)/4_1_spares.sha256 flow/setup.tcl flow/groute.tcl flow/report.tcl $(SDC_FILES) -- \
+	  $(FLOW_BUILD)/4_1_spares.sha256 flow/setup.tcl flow/layer_rc.tcl flow/groute.tcl flow/report.tcl $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_1_groute.log flow/groute.tcl
 
@@ -128,7 +128,7 @@ groute: spares
 
 route: groute
 	$(STAGE) $(FLOW_BUILD)/5_2_route.sha256 $(FLOW_BUILD)/5_2_route.odb \
-	  $(FLOW_BUILD)/5_1_groute.sha256 flow/setup.tcl flow/route.tcl flow/decap.tcl flow/extract.tcl flow/report.tcl \
+	  $(FLOW_BUILD)/5_1_groute.sha256 flow/setup.tcl flow/layer_rc.tcl flow/route.tcl flow/decap.tcl flow/extract.tcl flow/report.tcl \
 	  $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_2_route.log flow/route.tcl

@@ -16,7 +16,17 @@ foreach macro $sram_macros {
 proc read_stage {name} {
   read_db $::build/$name.odb
   read_sdc constraints/func.sdc
+  # WIRE ESTIMATES
+  # The kit's values come from small designs with sparse routing. On R17's
+  # routed database they put the placement estimate at -1.327 ns setup
+  # against -5.432 ns extracted (TNS -47 against -2,660 ns): they take
+  # Metal5 at 0.086 fF/um where the extraction gives 0.210, the slow corner
+  # without the extraction's 12%, and vias at 2 ohms instead of 20. The
+  # values fitted to R17's extraction (flow/rc_fit.py) override them for
+  # Metal2 to Metal5 and their vias; with them the same database estimates
+  # at -2.599 ns (TNS -930 ns). The rest of the gap is detour.
   source $::platform/setRC.tcl
+  source flow/layer_rc.tcl
   if {$name ne "1_synth"} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   }

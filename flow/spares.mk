@@ -3,7 +3,7 @@
 
 spares: cts
 	$(STAGE) $(FLOW_BUILD)/4_1_spares.sha256 $(FLOW_BUILD)/4_1_spares.odb \
-	  $(FLOW_BUILD)/4_cts.sha256 flow/setup.tcl flow/spares.tcl flow/report.tcl $(SDC_FILES) -- \
+	  $(FLOW_BUILD)/4_cts.sha256 flow/setup.tcl flow/layer_rc.tcl flow/spares.tcl flow/report.tcl $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/4_1_spares.log flow/spares.tcl
 
