@@ -21,8 +21,14 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # Congestion is allowed through so that the overflow is reported and the
 # database kept. Each extra congestion iteration takes close to a minute on
 # this block, so they are capped at 15.
+# The 10% of nets with the worst slack (on placement estimates) go first
+# when congestion is resolved. On R17 the nets of the worst paths got
+# guides 2.6 to 3.4 times their half perimeter (u_mbist/_006_, a two-pin
+# net, 6,624 um of guides across 1,929 um), and the detailed router
+# followed them (6,389 um routed).
+estimate_parasitics -placement
 global_route -congestion_report_file $build/reports/5_1_groute_congestion.rpt \
-  -congestion_iterations 15 -allow_congestion -verbose
+  -congestion_iterations 15 -critical_nets_percentage 10 -allow_congestion -verbose
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
