@@ -365,3 +365,71 @@ the router's next stage of its schedule. The run was at iteration 18
 when this was written and stops with the session, so it is not known
 whether it reaches zero; its database was not saved.
 
+
+Sign-off on R17E
+----------------
+
+``signoff run signoff/bixbyite_wfs.toml --only layout,decks,timing,logic -j 4``
+(signoff 1.6d) on R17E's final database and filled GDS, in R17's folder,
+with the configuration and scripts of R17E's stages. The function and
+project checks (bench, coverage, mutants, gatesim, rebuilt, levels, goals,
+faults, record) and the lock were left out; the run took 46 minutes.
+Verdict: SIGNOFF FAIL, failed: ir, parasitics, clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R17E
+     - R14E
+   * - routing
+     - 287 shorts, 561 markers (Metal5 shorts 365); 374 markers within
+       250 um of ``u_enc_pay0``'s lower edge (x 2,500 to 2,750 um, y 0 to
+       250 um)
+     - 1,247 shorts, 1,852 markers
+   * - drc (filled GDS)
+     - M2.b 27, M3.b 2, M4.b 10, M5.b 3, M5.e 1, and TM2.c
+     - 106 markers and TM2.c
+   * - lvs
+     - 43 shorts, VDD and VSS among them
+     - 88 shorts
+   * - antenna
+     - 72 nets
+     - 79 nets
+   * - slack, setup at the slow corner, func
+     - -8.370 ns, 2,022 of 40,038 endpoints
+       (``u_dec_hlift/fifo_count[1]`` to ``s1_lo[14]``)
+     - -11.109 ns, 2,462 endpoints
+   * - slack, other rows
+     - recovery -5.428 ns (func, mbist) and -8.585 ns (scan_shift), into
+       ``u_mbist/check_delay[70]``; output setup -0.616 ns on 114 of 303
+       ports; typical setup -2.985 ns; hold met
+     - recovery -0.624 and -3.882 ns, output setup -2.522 ns, hold
+       -0.112 ns fast
+   * - electrical, slow corner
+     - 301 pins over the slew limit, 200 over the capacitance limit
+     - 666 and 263
+   * - clocks
+     - every item passes; the check fails only because the pending row
+       ``clocks`` no longer matches a miss, so the row goes
+     - 214.63 ps clock-pin slew on 8 pins
+   * - parasitics
+     - fails: ``spare_099_tie0_net`` has partial parasitics at every
+       corner (sign-off's extraction leaves the tie-low output's branch
+       unconnected to the other eight pins), while LVS finds no open on
+       it; cause not traced
+     - passed
+   * - ir
+     - error: the configuration's centre taps (1,761.46 and 1,744.18 um)
+       lie on no strap; see below. With the reported taps
+       (``--only ir``, 14 minutes): 1.345% VDD, 1.534% VSS, worst at
+       clock leaf buffers in the north-east logic under the band
+     - 1.23% VDD, 1.39% VSS
+
+The ir error is the configuration's, not the layout's: the taps in
+``signoff/bixbyite_wfs.toml`` were R9's, and since R15's band order the
+grid's centre straps stand 9.22 um further east (the power stage's tap
+report on R16, R17 and R19: VDD 1,770.68 um, VSS 1,753.40 um; the other
+eight taps are unchanged). The configuration now holds the reported taps,
+and ``signoff run --only ir`` with it passes on R17E. The integration notes
+give the taps by the power stage's report, not as numbers, so they stand.
