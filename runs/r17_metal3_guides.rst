@@ -236,7 +236,8 @@ street):
 The probe then ran the ECO's detailed route (ten iterations, six threads)
 and extraction. Its router went 70,628, 7,596, 5,616, 2,790,
 2,446, 2,223, 2,113, 1,799, 1,585, 1,248 and 855 violations; the
-first figure shows that the router lays every net again, not only the unwired ones. Setup at the slow corner
+first figure was read then as the router laying every net again; that
+reading is wrong (see the correction under R17E). Setup at the slow corner
 ended at -9.045 ns (R16 routed, unrepaired: -5.485 ns); hold +0.111 and
 +0.024 ns. The worst path, in ``u_dec_hlift``, runs through an
 ``a21oi_2`` that drives 1.064 pF (3.1 ns, and 4.5 ns in the next gate), a
@@ -268,8 +269,8 @@ router and extraction, same thread counts):
 Both treatments are in the ECO stage now (``flow/eco_guides.tcl``), with
 the cell at the band's top counted as beside a street. They cut the
 ECO's loss of setup on R16 from 10.7 to 3.6 ns but do not remove it: the
-repaired layout still ends 3.6 ns worse than the unrepaired one, because the stage's router lays
-every net again and some nets again run far round.
+repaired layout still ends 3.6 ns worse than the unrepaired one, because
+some of the nets it lays again still run far round.
 
 Run R17E: R17 through the ECO stage
 -----------------------------------
@@ -321,8 +322,24 @@ R17E's antenna, final and GDS stages then ran (``make gds
 ECO_ROUTE_ITERATIONS=10 ECO_ANTENNA_ROUNDS=1``): one antenna round put in
 2,046 diodes, antenna nets 1,238 before and 72 after, router 566
 violations after it, setup -8.370 ns and hold +0.074 / +0.021 ns at the
-slow and fast corners (``5_4_antenna_timing.txt``); fill ended. No
-sign-off was run on R17E.
+slow and fast corners (``5_4_antenna_timing.txt``); fill ended. Sign-off
+on R17E followed (below).
+
+Correction: the ECO's router keeps the nets it was given routed. An own
+probe compared every net's wire in R17's ``5_2_route.odb`` and R17E's
+``5_3_eco.odb``: 100,495 nets have the same wire points and layers,
+7,952 differ (the 6,464 nets the stage unwired and those that later
+iterations moved to clear markers). The router's source takes its first
+three iterations in an incremental mode when the database holds routed
+nets. The 68,481 violations after iteration 0 come from laying the
+unwired nets into a full fabric, not from laying every net again, as this
+record, the README and the flow notes had read them. Where the stage
+loses setup: the resizer's own estimate after its setup repair was
+-1.885 ns (``5_3_eco.log``), against -8.394 ns extracted after the
+reroute. The worst path after the ECO runs through ``wire15350``, a buffer
+that the repair put in for a long wire, whose output net is 1.47 pF
+routed (7.21 ns in the next gate), and the fast corner's setup went from
++1.670 to -0.648 ns, which only such far-routed nets can do.
 
 Run R17L: more router iterations in one call
 --------------------------------------------

@@ -831,10 +831,12 @@ Open items of these stages:
 * The turned-macro floorplan does not route clean: R17's router left 445
   violations, Metal5 shorts over ``u_enc_pay0``'s lowest 40 um and over
   the decoder line macros above all (``runs/r17_metal3_guides.rst``).
-* The ECO stage's detailed route lays every net again, and the setup that
-  its repair gains is lost on the way (R10E, R14E, R15E; R17's record):
-  the incremental global route gives a share of the unwired nets long
-  detours, and the legalizer moved repaired cells far. The stage's two
+* The setup that the ECO stage's repair gains is lost on the way (R10E,
+  R14E, R15E, R17E; R17's record): the incremental global route gives a
+  share of the unwired nets long detours, and the legalizer moved repaired
+  cells far. Its router keeps the nets that stayed routed (100,495 of
+  108,447 nets unchanged on R17E) and lays only the unwired ones in its
+  first iterations. The stage's two
   treatments (cells off the macros, old guides for detoured nets) reduce
   both but do not remove them.
 * The global placer diverges on this block and keeps its snapshot at

@@ -25,24 +25,27 @@ route overflows by 17,652 (R16: 34,647), and its router ended at 445
 violations (R16: 769, R15: 688, R14: 1,917), none with a supply; most of
 what is left lies over the payload macro's lowest 40 um and in the logic
 area. Routed with no repair, setup is -5.432 ns (R16: -5.485 ns). The ECO
-stage is not usable yet: on a routed database it lays every net again,
-gives the nets it unwired long detours and let the legalizer take its
-buffers up to 837 um from their pins. Both are now treated in the stage
+stage is not usable yet: it gives a share of the nets it unwired long
+detours (its router keeps the other nets' wires) and let the legalizer
+take its buffers up to 837 um from their pins. Both are now treated in the stage
 (49cd228): a probe on R16 ended at -9.045 ns with them and -16.191 ns
 without, against -5.485 ns unrepaired, and on R17 (run R17E) the stage
 took setup from -5.432 to -8.394 ns while it met hold at both corners and
-cut slew misses from 1,235 to 292; its router ended at 594. The latest sign-off is run R14E's (R14's
-routed database through the ECO and antenna stages): 1,247 shorts and
-1,852 markers in the routing check, 79 antenna nets, setup -11.109 ns after
-the ECO's rerouting, 88 LVS shorts and 106 DRC markers, while the static
-drop on the one-row SRAM stacks passes (1.23% VDD, 1.39% VSS). Routing,
-antenna, drc, lvs, slack, clocks and electrical are open, each a row of
-`signoff/pending`; that run was split in two when the machine's memory
-stopped it, and its mutants, rtl, goals, faults, levels and record checks
-did not run. R10E's full run (`runs/r10e_eco.rst`) ended SIGNOFF OPEN with
-22 checks passing. Rows that name R1 come from the first floorplan's full
-sign-off run. The picture is R16's placement, which R17 shares. Each row
-names its run: R17's figures were recorded in the commit that added its
+cut slew misses from 1,235 to 292; its router ended at 594. The latest
+sign-off is run R17E's (R17E's antenna, final and GDS stages, every layout,
+deck, timing and logic check; `runs/r17_metal3_guides.rst`): 287 shorts
+and 561 markers in the routing check (R14E: 1,247 and 1,852), 374 of the
+markers under the payload macro, 72 antenna nets, setup -8.370 ns, 43 LVS
+shorts and 43 DRC markers, while the clock-pin slew and the static drop
+(1.345% VDD, 1.534% VSS) pass. Routing, antenna, drc, lvs, slack,
+electrical and parasitics (one spare tie net that sign-off's extraction
+finds in two pieces) are open, each a row of `signoff/pending`; the
+function and project checks did not run on R17E. R10E's full run
+(`runs/r10e_eco.rst`) ended SIGNOFF OPEN with 22 checks passing. Rows that
+name R1 come from the first floorplan's full sign-off run. The picture is
+R16's placement, which R17 shares. Each row
+names its run: R17E's sign-off figures were recorded in 92e989d (the
+scripts of 49cd228 with R17's stages), R17's in the commit that added its
 record (the scripts of 93bc708, with R16's stages of 74974bd), R14E's,
 R15's, R15E's and R16's in e94851f, 43a4116 and 456a72f (the scripts of
 fcb48bd for R14E, of a37ed68 and 74974bd for R15 and R16), R14's from
@@ -52,16 +55,17 @@ fcb48bd for R14E, of a37ed68 and 74974bd for R15 and R16), R14's from
 | target | specification | measured | run |
 |---|---|---|---|
 | global route overflow | 0 | 17,652 with the stage's adjustments (R17, Metal3 at 70%); 34,647 (R16) and 34,503 (R15) with Metal3 at 50%; 37,192 (R14); R1: 74,644 | R17, R16, R15, R14 |
-| `core_clk` setup, slow corner | 0 | R17: -2.718 ns on global routes, -5.432 ns routed with no repair (`u_mbist` read comparison; `u_dec_hlift` -3.913 ns on 1,701 endpoints), -8.394 ns after the ECO stage (R17E, `u_dec_hlift`, 1,739 endpoints); R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes, -5.485 ns routed; R14E sign-off after the ECO stage's rerouting: -11.109 ns (2,462 endpoints); R10E: -8.584 ns | R17, R17E and R16 stages, R14E and R10E sign-off |
-| hold, slow and fast corners | 0 | R17E: +0.051 and +0.024 ns after the ECO stage; R17: +0.044 and -0.019 ns routed with no repair; R16: +0.080 and +0.025 ns after the tree; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R17E ECO stage, R17 route, R16 clock tree, R14E and R10E sign-off |
+| `core_clk` setup, slow corner | 0 | R17: -2.718 ns on global routes, -5.432 ns routed with no repair (`u_mbist` read comparison; `u_dec_hlift` -3.913 ns on 1,701 endpoints), -8.394 ns after the ECO stage (R17E, `u_dec_hlift`, 1,739 endpoints); R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes, -5.485 ns routed; R17E sign-off: -8.370 ns (2,022 endpoints; typical -2.985 ns); R14E sign-off: -11.109 ns (2,462 endpoints); R10E: -8.584 ns | R17, R17E and R16 stages, R17E, R14E and R10E sign-off |
+| hold, slow and fast corners | 0 | R17E sign-off: met at every corner in every mode; R17E: +0.051 and +0.024 ns after the ECO stage; R17: +0.044 and -0.019 ns routed with no repair; R16: +0.080 and +0.025 ns after the tree; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R17E sign-off and ECO stage, R17 route, R16 clock tree, R14E and R10E sign-off |
 | macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | 1.796 ns, 0.570 ns (R15 and R16, with the macro branch's buffers 200 um apart); R14: 1.614 ns, 0.478 ns | R15 and R16 clock tree, R14 |
 | street mouths | at most 80% of the adjusted Metal2 and Metal4 tracks | every mouth within; the payload street's south mouth 438 nets against 441 (R15, R16; R14: 468) | `make check-floorplan` on R15 and R16 |
-| router violations, shorts | 0 | R17: 445 after 13 iterations (302 Metal5 shorts; 179 over `u_enc_pay0`, 111 over the decoder line macros, 148 in the logic area), none with a supply; R16: 769; R15: 688; R14: 1,917; R10: 4,379; sign-off's routing check on R14E (after the ECO stage's rerouting): 1,247 shorts, 1,852 markers; R1: 99,759 after 5 iterations | R17, R16, R15, R14 and R10 route stage, R14E sign-off, R1 |
-| antenna | no violation | 79 nets after one antenna round (1,983 diodes; 1,301 before it) | R14E sign-off; R10E: 111 |
-| static drop, five taps a rail | at most 1.6% | 1.23% VDD, 1.39% VSS with the one-row SRAM stacks (R14E); 1.10% and 1.25% (R10E; R1: 20.0% and 21.3%) | R14E and R10E sign-off (ir) |
-| DRC, LVS | no marker, clean | DRC: 106 width and spacing markers and TM2.c (R10E: 471; R1: 10,280); LVS: 88 shorts, VDD and VSS among them (R10E: 179) | R14E sign-off (drc, lvs) |
-| density after fill | every layer and window | every rule passes but TM2.c, which is the chip's (see below) | R14E and R10E sign-off (drc, the kit's density deck); `make density-check` on R1 |
-| logic checks on the final netlist | pass | gatesim, equiv, structure, crossings pass on R14E; rtl passed on R10E and did not run on R14E | R14E and R10E sign-off |
+| router violations, shorts | 0 | R17: 445 after 13 iterations (302 Metal5 shorts; 179 over `u_enc_pay0`, 111 over the decoder line macros, 148 in the logic area), none with a supply; R16: 769; R15: 688; R14: 1,917; R10: 4,379; sign-off's routing check on R17E (after the ECO and antenna stages): 287 shorts, 561 markers, 374 of them under `u_enc_pay0`; R14E: 1,247 shorts, 1,852 markers; R1: 99,759 after 5 iterations | R17, R16, R15, R14 and R10 route stage, R17E and R14E sign-off, R1 |
+| antenna | no violation | 72 nets after one antenna round (2,046 diodes; 1,238 before it); R14E: 79 | R17E and R14E sign-off; R10E: 111 |
+| static drop, five taps a rail | at most 1.6% | 1.345% VDD, 1.534% VSS (R17E, with the taps of the power stage's report); 1.23% and 1.39% with the one-row SRAM stacks (R14E); R1: 20.0% and 21.3% | R17E sign-off (`--only ir`), R14E sign-off (ir) |
+| DRC, LVS | no marker, clean | DRC: 43 spacing markers and TM2.c (R14E: 106; R1: 10,280); LVS: 43 shorts, VDD and VSS among them (R14E: 88) | R17E sign-off (drc, lvs) |
+| density after fill | every layer and window | every rule passes but TM2.c, which is the chip's (see below) | R17E, R14E and R10E sign-off (drc, the kit's density deck); `make density-check` on R1 |
+| clock-pin slew, typical corner | at most 150 ps | passes (R14E: 214.63 ps on 8 pins) | R17E sign-off (clocks) |
+| logic checks on the final netlist | pass | equiv, rtl, structure, crossings pass on R17E; gatesim passed on R14E and did not run on R17E | R17E and R14E sign-off |
 | scan shift and capture, BIST, four-state run | pass | shift: 16 chains, 18,814 flops, no mismatch; capture: 8 patterns, 137,832 chain bits and 2,664 output bits, no mismatch; BIST with a stuck-at and a coupling fault per macro size sets only that macro's bit; four-state run passes (their bad-input cases last ran on R1's netlist) | own checks on R14E's final netlist (R10E: the same results) |
 | decap, spares | at least 5%; about 2% with a group within 150 um | 5.50%; 2,070 spare gates in 230 groups, 1.94%, 285 logic cells without a group within 150 um (R14E; R10E: 5.42%, 1.76%, 96 cells) | own checks on R14E's final database |
 | encoder cycles a precinct | at most 473 (requirements: 320) | 383.5 | bench `test=workload` |
@@ -108,7 +112,8 @@ Closed:
   the GDS stream and the views, each seen to fail on a broken input.
 - The macro clock advance (1.796 ns slow, 0.570 ns fast after the tree on
   R15 and R16), the street mouth budgets on R15's and R16's placement, and
-  the static drop on the one-row SRAM stacks (R14E).
+  the static drop on the one-row SRAM stacks (R14E, and R17E at 1.345% and
+  1.534%), and the clock-pin slew (R17E).
 
 Open (each a row of `signoff/pending` unless noted):
 
@@ -122,14 +127,17 @@ Open (each a row of `signoff/pending` unless noted):
   the residue (run R17L: 445, 412, 241, 167, 167 at iterations 12 to 16,
   then 377 at iteration 17 as the router's schedule moves on), at up to
   half an hour an iteration; whether it reaches zero is not known.
-- Slack, electrical limits, clock-pin slew and antennas stand at R14E's
-  figures (the ECO and antenna stages on R14's routed database). The ECO
-  stage repairs by estimate, and its detailed route lays every net again
-  (70,628 violations after its first iteration on R16's probe), so the
-  repair's gain is lost: the incremental global route gives a share of the
-  unwired nets long detours, and the legalizer took the repair's buffers
-  for macro pins up to 837 um away (R17's record). Clock-pin slew is down to 214.63 ps on 8
-  pins (R10E: 1,007.2 ps on 11).
+- Slack, electrical limits and antennas stand at R17E's sign-off figures
+  (setup -8.370 ns; 301 slew and 200 capacitance misses; 72 antenna nets).
+  The ECO stage repairs by estimate (-1.885 ns by the resizer's count on
+  R17E), and the gain is lost when the unwired nets are laid into a full
+  fabric: the incremental global route gives a share of them long detours
+  (a repair buffer on R17E drives 1.47 pF), and the legalizer took the
+  repair's buffers for macro pins up to 837 um away (R17's record). The
+  router itself keeps the other nets' wires (100,495 of 108,447 nets
+  unchanged on R17E).
+- Parasitics: sign-off's extraction finds one spare tie net of R17E in two
+  pieces; not traced.
 - The place stage's setup repair builds chains of single-load buffers
   (62 `rebuffer` cells in series on R15's worst path); the second repair
   pass after legalization recovers most of what legalization costs them,
