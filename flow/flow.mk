@@ -47,7 +47,7 @@ power: scan
 
 place: power
 	$(STAGE) $(FLOW_BUILD)/3_place.sha256 $(FLOW_BUILD)/3_place.odb \
-	  $(FLOW_BUILD)/2_power.sha256 flow/setup.tcl flow/layer_rc.tcl flow/place.tcl flow/ties.tcl flow/stitch.tcl \
+	  $(FLOW_BUILD)/2_power.sha256 flow/setup.tcl flow/layer_rc.tcl flow/place.tcl flow/broadcast.tcl flow/ties.tcl flow/stitch.tcl \
 	  flow/report.tcl $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/3_place.log flow/place.tcl

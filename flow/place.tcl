@@ -228,7 +228,10 @@ report_stage 3_1_global_place
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 buffer_ports
-# Gain-based buffering builds the wide nets (resets, enables, selects) as
+# Nets spread over the core get trees built by place first (flow/broadcast.tcl).
+source flow/broadcast.tcl
+build_broadcast_trees
+# Gain-based buffering builds the other wide nets (enables, selects) as
 # trees of sized buffers; without it they came out as chains of the smallest
 # buffer, which cost the reset recovery 4 ns and the worst logic path more.
 repair_design -buffer_gain 4.0
