@@ -310,7 +310,7 @@ global router's total after its congestion iterations.
      - -1,812 after the ECO
      - +0.051 / +0.024 after the ECO
      - not run
-     - 594 router violations after the ECO
+     - 594 router violations after the ECO; sign-off after the antenna, final and GDS stages: 561 routing markers, 43 DRC markers, 43 LVS shorts, 72 antenna nets
      - 82,924 / not read
      - 3,530 x 2,211
    * - R17L
@@ -331,6 +331,16 @@ global router's total after its congestion iterations.
      - not read
      - not run
      - not run
+     - 82,924 / not read
+     - 3,530 x 2,211
+   * - R19
+     - a2fe7ef
+     - floorplan to global route with wire estimates fitted to R17's extraction (3f4b4fd) and critical nets first in the global router (3aec2d5); detailed route started
+     - -1.802 placed, -2.555 after the tree, -4.540 on global routes (recovery -6.425), all on the fitted estimates
+     - -72.6 placed, -169.0 after the tree, -953 on global routes
+     - +0.101 / +0.030 after the tree
+     - 20,610
+     - not read
      - 82,924 / not read
      - 3,530 x 2,211
 
@@ -369,7 +379,10 @@ antenna stages, and R15 moves the precinct pair between the encoder and
 decoder line pairs, and R16 adds a second setup repair to the place
 stage (``r14e_r15_band_order.rst``). R17 gives Metal3 70% of its tracks in
 the global router; R18 tried a routability-driven placement and was
-stopped (``r17_metal3_guides.rst``).
+stopped (``r17_metal3_guides.rst``). R19 fits the wire estimates to R17's
+extraction and gives critical nets precedence in the global router, and
+R20 builds the buffer trees of spread nets by place
+(``r19_wire_estimates.rst``).
 
 Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 ``p5_setup_repair.rst``, ``p6_signoff_checks.rst``, ``cts7_groute.rst``,
@@ -377,4 +390,4 @@ Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 ``r4_r6_turned_macros.rst``, ``r1_supply_short.rst`` (the trace of R1's
 VDD-to-VSS short), ``r10_route.rst``, ``r10e_eco.rst``, ``r11_low_pairs_raised.rst``,
 ``r13_r14_seeds_and_stacks.rst``, ``r14e_r15_band_order.rst``,
-``r17_metal3_guides.rst``.
+``r17_metal3_guides.rst``, ``r19_wire_estimates.rst``.
