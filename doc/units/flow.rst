@@ -35,9 +35,9 @@ depending on the one before.
      - ``2_power.odb``
      - grid and tap positions
    * - ``place``
-     - ``flow/place.tcl``, ``ties.tcl``, ``stitch.tcl``, ``report.tcl``
+     - ``flow/place.tcl``, ``broadcast.tcl``, ``ties.tcl``, ``stitch.tcl``, ``report.tcl``
      - ``3_1_global_place.odb`` to ``3_place.odb``
-     - global placement, tie cells, port buffers, repair, chains, detailed placement, timing report
+     - global placement, tie cells, port buffers, trees of spread nets, repair, chains, detailed placement, timing report
 
 A stage runs again only when the content of its inputs changes.
 ``flow/stage.sh`` hashes the stage's scripts, constraints and the stamp of
@@ -45,6 +45,20 @@ the stage before it, together with its command line, and compares the result
 with the stamp in the build folder. Dates play no part, so a fresh checkout
 or a touched file does not rebuild anything. Every OpenROAD stage runs with
 eight threads.
+
+Wire estimates (placement and global-route parasitics) take the kit's
+``setRC.tcl`` and then ``flow/layer_rc.tcl``, which overrides Metal2 to
+Metal5 and their cuts with values fitted to an extraction of this block
+(run R17) by ``flow/rc_fit.py``: per-layer resistance and capacitance by
+least squares over the routed nets, the LEF's 20 ohms a cut, the slow
+corner's capacitance 12% up and the fast one's 12% down as in
+``flow/extract.tcl``, and for placement estimates the averages of the nets
+longer than 200 um. The kit's values, fitted on small designs, take Metal5
+at 0.086 fF/um where this block's extraction gives 0.210; on R17's routed
+database they estimated -1.327 ns where the extraction gives -5.432 ns, and
+the fitted values -2.599 ns (``runs/r19_wire_estimates.rst``). The file is
+generated; it is written again by running the script on a routed database
+and its slow SPEF (the script's header gives the variables).
 
 ``make check-floorplan`` holds the placed database to the floorplan and scan
 targets, ``make check-floorplan-bad`` shows that the check fails on a broken
@@ -348,8 +362,16 @@ pin, so each flop without a reset has it tied high; the netlist's single tie
 cell is split so that one tie serves at most four nearby loads, which gave
 about 4,000 tie cells where one tie a load gave 14,000. Port buffers
 and ``repair_design`` follow, then the chains, a second ``repair_design`` for
-the chain nets and detailed placement. ``repair_design`` runs with gain-based
-buffering: without it the wide nets (resets, enables, selects) came out as
+the chain nets and detailed placement. Before the repair,
+``flow/broadcast.tcl`` builds the buffer trees of signal nets with 32 or
+more sinks spread over 1,000 um or more (resets, the scan enable,
+``bist_mode`` and the wide enables of the larger units): the sinks are cut
+across the wider side of their box until each group has at most 16, a
+``sg13g2_buf_8`` at each group's centre drives it, and the buffers are
+grouped the same way up to the net's driver. Gain-based buffering, which
+groups sinks by required time, had given one reset buffer registers 1.9 mm
+apart (run R19). ``repair_design`` runs with gain-based
+buffering for the other nets: without it the wide nets came out as
 chains of the smallest buffer, and the placed slack was -17.2 ns against
 -4.0 ns with it, on the same netlist. One round of setup repair in ``func``
 (``repair_timing -repair_tns 0``, ten passes) then mends the worst paths, and
@@ -565,7 +587,10 @@ numbers for the street mouths. Metal3 kept only half its tracks up to run
 R16, and the global router then overflowed by 34,647 and laid guides over
 the macros on layers that they block (run R17's record). Congestion is allowed through, and the extra congestion
 iterations are capped at 15, because each takes close to a minute on this
-block. Timing is reported on global-route parasitics and by mode, antennas
+block. The 10% of nets with the worst slack on placement estimates go first
+when congestion is resolved (``-critical_nets_percentage 10``), since the
+nets of R17's worst paths had guides 2.6 to 3.4 times their half
+perimeter. Timing is reported on global-route parasitics and by mode, antennas
 are checked, and the stage ends there: the repair that once followed never
 ended on the congested grid (85 minutes on R9, over 40 on R10) and moved to
 the ECO stage after detailed routing. The stage writes
