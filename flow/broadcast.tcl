@@ -1,12 +1,10 @@
 # BROADCAST TREES
-# Nets with many sinks spread over the core (resets, scan enable, wide
-# selects of the larger units) get a buffer tree built by the sinks'
-# places: the sinks are cut across the wider side of their box, between
-# the groups they need, until each group holds at most broadcast_fanout
-# sinks, a buffer at
-# each group's centre drives the group, and the buffers are grouped the
-# same way, level by level, until the net's own driver has at most
-# broadcast_fanout loads.
+# Control nets with many sinks spread over the core (resets, scan enable)
+# get a buffer tree built by the sinks' places: the sinks are cut across
+# the wider side of their box, between the groups they need, until each
+# group holds at most broadcast_fanout sinks, a buffer at each group's
+# centre drives the group, and the buffers are grouped the same way, level
+# by level, until the net's own driver has at most broadcast_fanout loads.
 #
 # Cause: gain-based buffering (repair_design -buffer_gain) groups a net's
 # sinks by their required times, not by place. On run R19 one buffer of the
@@ -16,9 +14,15 @@
 # reset recovery at -6.425 ns on global routes. The same pattern held the
 # reset net of R17 (6,477 um routed across a 2,391 um box).
 #
-# Clock nets (any sink on a clock pin) are left alone. Only nets whose sinks
-# span at least broadcast_span um of half perimeter are rebuilt; nets
-# within a smaller box stay with gain buffering, which uses their slack.
+# Only control nets are rebuilt: nets whose sinks are, at least 90% of
+# them, asynchronous reset or set pins or scan enables (the reset trees and
+# the scan enable), and whose sinks span at least broadcast_span um of half
+# perimeter. Run R20 rebuilt every spread net with 32 or more sinks (63
+# nets, the wide selects and enables of the lifting units among them), and
+# setup after the tree fell from -2.555 to -2.747 ns, TNS from -169 to
+# -465 ns: those nets' sinks differ in slack, which gain buffering uses.
+# Clock nets (any sink on a clock pin) are left alone.
+set broadcast_pins {RESET_B SET_B SCE}
 
 set broadcast_fanout 16
 set broadcast_min_sinks 32
@@ -106,6 +110,7 @@ proc build_broadcast_trees {} {
       continue
     }
     set sinks 0
+    set control 0
     set clock 0
     set x0 ""
     foreach iterm [$net getITerms] {
@@ -117,6 +122,9 @@ proc build_broadcast_trees {} {
         break
       }
       incr sinks
+      if {[[$iterm getMTerm] getName] in $::broadcast_pins} {
+        incr control
+      }
       set box [[$iterm getInst] getBBox]
       if {$x0 eq ""} {
         lassign [list [$box xMin] [$box yMin] [$box xMin] [$box yMin]] x0 y0 x1 y1
@@ -126,7 +134,7 @@ proc build_broadcast_trees {} {
       set x1 [expr {max($x1, [$box xMin])}]
       set y1 [expr {max($y1, [$box yMin])}]
     }
-    if {$clock || $sinks < $::broadcast_min_sinks} {
+    if {$clock || $sinks < $::broadcast_min_sinks || $control < 0.9 * $sinks} {
       continue
     }
     if {($x1 - $x0 + $y1 - $y0) / double($dbu) >= $::broadcast_span} {

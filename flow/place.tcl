@@ -228,7 +228,8 @@ report_stage 3_1_global_place
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 buffer_ports
-# Nets spread over the core get trees built by place first (flow/broadcast.tcl).
+# Reset and scan enable nets spread over the core get trees built by place
+# first (flow/broadcast.tcl).
 source flow/broadcast.tcl
 build_broadcast_trees
 # Gain-based buffering builds the other wide nets (enables, selects) as

@@ -363,14 +363,15 @@ cell is split so that one tie serves at most four nearby loads, which gave
 about 4,000 tie cells where one tie a load gave 14,000. Port buffers
 and ``repair_design`` follow, then the chains, a second ``repair_design`` for
 the chain nets and detailed placement. Before the repair,
-``flow/broadcast.tcl`` builds the buffer trees of signal nets with 32 or
-more sinks spread over 1,000 um or more (resets, the scan enable,
-``bist_mode`` and the wide enables of the larger units): the sinks are cut
-across the wider side of their box until each group has at most 16, a
-``sg13g2_buf_8`` at each group's centre drives it, and the buffers are
-grouped the same way up to the net's driver. Gain-based buffering, which
-groups sinks by required time, had given one reset buffer registers 1.9 mm
-apart (run R19). ``repair_design`` runs with gain-based
+``flow/broadcast.tcl`` builds the buffer trees of control nets (at least
+90% of the sinks on reset, set or scan enable pins) with 32 or more sinks
+spread over 1,000 um or more, which are the core reset and the scan enable:
+the sinks are cut across the wider side of their box until each group has
+at most 16, a ``sg13g2_buf_8`` at each group's centre drives it, and the
+buffers are grouped the same way up to the net's driver. Gain-based
+buffering, which groups sinks by required time, had given one reset buffer
+registers 1.9 mm apart (run R19). Built for every spread net (run R20),
+such trees cost the wide data selects the slack that gain buffering uses. ``repair_design`` runs with gain-based
 buffering for the other nets: without it the wide nets came out as
 chains of the smallest buffer, and the placed slack was -17.2 ns against
 -4.0 ns with it, on the same netlist. One round of setup repair in ``func``
