@@ -143,3 +143,93 @@ place; the reset net of R17 had the same form. That is R20's change.
 The bist_mode net to the 16 wrappers (-3.490 ns into ``u_enc_pay1``) and
 the wide enables of ``u_dec_hlift`` and ``u_dec_vlift`` (sinks over 2.3 to
 2.6 mm) are trees of the same kind.
+
+ECO stage with the fitted estimates, on R17 (stopped)
+-----------------------------------------------------
+
+An own replay of the ECO stage (main's scripts of 7d057fe, six threads)
+on R17's routed database and its extraction, to see whether the stage
+loses less when its repair sees the fitted values, was stopped during its
+router's first iteration to free the cores for R20. Up to there, against
+R17E (the kit's values): ``repair_design`` inserted 802 buffers (610), the
+setup repair's own estimate ended at -2.244 ns (-1.885 ns), 950 cells were
+added (864), wires came off 5,882 nets (6,464) and 206 repaired cells
+moved more than 50 um in legalization (281). Its routed result is not
+known.
+
+R19's detailed route was stopped at iteration 6 (96,263, 24,565, 21,184,
+5,962, 5,088, 4,616 and 4,322 violations, against R17's 90,075 to 3,128
+at the same iterations) to give its cores to R20, whose global route had
+come out far less congested; R19 has no routed result.
+
+Run R20: buffer trees by place
+------------------------------
+
+R20 is R19 with ``flow/broadcast.tcl`` in the place stage (ec8c683): before
+gain-based buffering, every signal net with 32 or more sinks (no clock
+pin among them) across 1,000 um or more of half perimeter gets a tree of
+``sg13g2_buf_8`` with at most 16 loads each, built by cutting the sinks'
+box across its wider side between the groups they need. On R19's global
+placement that rule takes 63 nets and adds 2,051 buffers: the core reset
+(5,674 sinks, 380 buffers), the scan enable (18,866 sinks, 1,259
+buffers), ``bist_mode``, and 60 wide selects and enables, 21 of them in
+``u_dec_vlift`` and 12 in ``u_dec_hlift``. Gain-based buffering then put
+in 12,750 buffers on 24,158 nets (R19: 13,244 on 22,118).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R20
+     - R19
+   * - setup placed, slow (ns; TNS)
+     - -2.585 (-262.5)
+     - -1.802 (-72.6)
+   * - setup after the tree (ns; TNS)
+     - -2.747 (-464.7)
+     - -2.555 (-169.0)
+   * - reset recovery after the tree (ns)
+     - +2.940
+     - +2.813
+   * - global route overflow, Metal2 / 3 / 4 / 5
+     - 130 / 1,284 / 387 / 1,595 (3,396)
+     - 1,555 / 7,696 / 4,374 / 6,985 (20,610)
+   * - global route wire length, time
+     - 16.63 m, 15 min
+     - 20.24 m, 25 min
+   * - guides on a blocked layer over the macros
+     - 10,782 um on 123 nets (``u_enc_pay0`` 8,012)
+     - 71,506 um on 565 nets (37,318)
+   * - on global routes, slow: core_clk setup, recovery, scan_shift setup (ns)
+     - -5.782 (``u_enc_pack``), +2.718, -0.430
+     - -4.540 (``u_dec_hlift``), -6.425, -9.365
+   * - TNS on global routes (ns)
+     - -925.6
+     - -953.1
+   * - hold on global routes, slow / fast (ns)
+     - -1.079 / -1.026
+     - -0.099 / -0.278
+   * - street mouths (``make check-floorplan``)
+     - all within; payload street's south mouth 389 nets against 441
+     - (R15, R16: 438 against 441)
+
+The trees took a fifth of the global router's wire length away and most
+of its overflow: the gain-buffered trees of the reset and of the scan
+enable, whose sinks cover the whole core, had been crossing it at random.
+The guides over the macros on blocked layers fell by 85%. The reset's
+recovery, which failed by 6.4 ns on R19's global routes, passes.
+
+What R20 costs: the wide data selects and enables lose the order by slack
+that gain-based buffering gives their sinks, so setup after the tree is
+0.19 ns worse with 2.7 times the TNS. The next run, R21 (c7fb5aa), keeps
+the trees for the control nets only (at least 90% of the sinks on reset,
+set or scan enable pins), which on R19's placement are the core reset and
+the scan enable.
+
+Hold on R20's global routes is -1.079 ns at the slow corner, while the
+same database timed on placement estimates holds +0.095 ns; a replay of
+the global route stage to read those paths was started and is read below
+if it ended.
+
+R20's detailed route was started on its global route (``make route``,
+eight threads).
