@@ -335,11 +335,21 @@ global router's total after its congestion iterations.
      - 3,530 x 2,211
    * - R19
      - a2fe7ef
-     - floorplan to global route with wire estimates fitted to R17's extraction (3f4b4fd) and critical nets first in the global router (3aec2d5); detailed route started
+     - floorplan to global route with wire estimates fitted to R17's extraction (3f4b4fd) and critical nets first in the global router (3aec2d5); detailed route stopped at iteration 6 (4,322 violations)
      - -1.802 placed, -2.555 after the tree, -4.540 on global routes (recovery -6.425), all on the fitted estimates
      - -72.6 placed, -169.0 after the tree, -953 on global routes
      - +0.101 / +0.030 after the tree
      - 20,610
+     - not read
+     - 82,924 / not read
+     - 3,530 x 2,211
+   * - R20
+     - a2fe7ef
+     - R19 with buffer trees by place for the 63 spread nets (ec8c683); global route, detailed route started
+     - -2.585 placed, -2.747 after the tree, -5.782 on global routes (recovery +2.718), on the fitted estimates
+     - -262.5 placed, -464.7 after the tree, -925.6 on global routes
+     - +0.095 / +0.029 after the tree, -1.079 / -1.026 on global routes
+     - 3,396
      - not read
      - 82,924 / not read
      - 3,530 x 2,211
