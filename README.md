@@ -16,7 +16,19 @@ edge.
 
 **Status: not signed off.** The turned-macro floorplan (frozen split plan,
 RTL a2fe7ef) does not yet route clean, but its detailed router comes
-closer with each run. Run R17 (`runs/r17_metal3_guides.rst`) took R16's
+closer with each run. The newest runs (`runs/r19_wire_estimates.rst`)
+found two causes upstream of routing. The kit's wire estimates, fitted on
+small designs, put R17's routed database at -1.327 ns where its
+extraction gives -5.432 ns (Metal5 at 0.086 fF/um against 0.210); the
+stages now use values fitted to this block's extraction (R19, 3f4b4fd).
+And the reset and scan enable trees, built by gain-based buffering, which
+groups sinks by required time, crossed the core at random: built by place
+instead (R20, ec8c683), they cut the global route's overflow from 20,610
+(R19) to 3,396, its wire length by 18% and the guides on blocked layers
+over the macros by 85%, and the reset recovery that failed by 6.4 ns on
+R19's global routes passes. R20 is not routed yet; R21 (c7fb5aa) keeps the
+trees for those control nets only, since for the wide data selects they
+cost setup. Run R17 (`runs/r17_metal3_guides.rst`) took R16's
 placement through global routing with Metal3 at 70% of its tracks instead of
 50% (93bc708): the global router had let guides through on Metal3 and Metal4
 over the macros, which block both, and the detailed router's residue lay
@@ -54,7 +66,7 @@ fcb48bd for R14E, of a37ed68 and 74974bd for R15 and R16), R14's from
 
 | target | specification | measured | run |
 |---|---|---|---|
-| global route overflow | 0 | 17,652 with the stage's adjustments (R17, Metal3 at 70%); 34,647 (R16) and 34,503 (R15) with Metal3 at 50%; 37,192 (R14); R1: 74,644 | R17, R16, R15, R14 |
+| global route overflow | 0 | 3,396 with the reset and scan enable trees built by place (R20); 20,610 (R19, fitted estimates); 17,652 with the stage's adjustments (R17, Metal3 at 70%); 34,647 (R16) and 34,503 (R15) with Metal3 at 50%; 37,192 (R14); R1: 74,644 | R20, R19, R17, R16, R15, R14 |
 | `core_clk` setup, slow corner | 0 | R17: -2.718 ns on global routes, -5.432 ns routed with no repair (`u_mbist` read comparison; `u_dec_hlift` -3.913 ns on 1,701 endpoints), -8.394 ns after the ECO stage (R17E, `u_dec_hlift`, 1,739 endpoints); R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes, -5.485 ns routed; R17E sign-off: -8.370 ns (2,022 endpoints; typical -2.985 ns); R14E sign-off: -11.109 ns (2,462 endpoints); R10E: -8.584 ns | R17, R17E and R16 stages, R17E, R14E and R10E sign-off |
 | hold, slow and fast corners | 0 | R17E sign-off: met at every corner in every mode; R17E: +0.051 and +0.024 ns after the ECO stage; R17: +0.044 and -0.019 ns routed with no repair; R16: +0.080 and +0.025 ns after the tree; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R17E sign-off and ECO stage, R17 route, R16 clock tree, R14E and R10E sign-off |
 | macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | 1.796 ns, 0.570 ns (R15 and R16, with the macro branch's buffers 200 um apart); R14: 1.614 ns, 0.478 ns | R15 and R16 clock tree, R14 |
