@@ -56,7 +56,7 @@ function and project checks did not run on R17E. R10E's full run
 (`runs/r10e_eco.rst`) ended SIGNOFF OPEN with 22 checks passing. Rows that
 name R1 come from the first floorplan's full sign-off run. The picture is
 R16's placement, which R17 shares. Each row
-names its run: R17E's sign-off figures were recorded in 92e989d (the
+names its run: R19's and R20's figures were recorded in 7d057fe and 0cefedf (the scripts of 3aec2d5 and ec8c683), R17E's sign-off figures in 92e989d (the
 scripts of 49cd228 with R17's stages), R17's in the commit that added its
 record (the scripts of 93bc708, with R16's stages of 74974bd), R14E's,
 R15's, R15E's and R16's in e94851f, 43a4116 and 456a72f (the scripts of
