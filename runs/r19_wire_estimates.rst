@@ -227,9 +227,19 @@ set or scan enable pins), which on R19's placement are the core reset and
 the scan enable.
 
 Hold on R20's global routes is -1.079 ns at the slow corner, while the
-same database timed on placement estimates holds +0.095 ns; a replay of
-the global route stage to read those paths was started and is read below
-if it ended.
+same database timed on placement estimates holds +0.095 ns. A replay of
+the global route stage (own probe, two threads, same script) read the
+paths: SRAM data inputs of ``u_dec_line2``, whose clock arrives at
+6.360 ns on global routes against 4.1 ns after the tree (the macro clock
+advance turned into a 0.7 ns lag). Walking that clock branch back to the
+root in ``5_1_groute.odb``, one net stands out:
+``clknet_2_3_0_macro_clock``, a ``sg13g2_buf_16`` at (2,714, 1,206) um
+driving four macro branches of the east band, has 3,175 um of guides
+(R19: 2,232 um); every other net of the branch has under 450 um but the
+root's 1,382 and 2,376 um. The global router detours that clock net; the
+critical-net precedence (slack-ordered) does not cover clock nets.
+Whether the detailed route keeps the lag is read from R20's routed
+timing.
 
 R20's detailed route was started on its global route (``make route``,
 eight threads).
