@@ -345,12 +345,12 @@ global router's total after its congestion iterations.
      - 3,530 x 2,211
    * - R20
      - a2fe7ef
-     - R19 with buffer trees by place for the 63 spread nets (ec8c683); global route, detailed route started
-     - -2.585 placed, -2.747 after the tree, -5.782 on global routes (recovery +2.718), on the fitted estimates
-     - -262.5 placed, -464.7 after the tree, -925.6 on global routes
-     - +0.095 / +0.029 after the tree, -1.079 / -1.026 on global routes
+     - R19 with buffer trees by place for the 63 spread nets (ec8c683); detailed route
+     - -2.585 placed, -2.747 after the tree, -5.782 on global routes (recovery +2.718), on the fitted estimates; -4.552 routed with no repair (recovery +2.788)
+     - -262.5 placed, -464.7 after the tree, -925.6 on global routes, -755.4 routed
+     - +0.095 / +0.029 after the tree, -1.079 / -1.026 on global routes, -0.367 / -0.430 routed
      - 3,396
-     - not read
+     - 6 router violations (4 Metal2 spacing at edge pins, 2 Metal5 shorts), none with a supply
      - 82,924 / not read
      - 3,530 x 2,211
 

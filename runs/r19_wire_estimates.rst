@@ -241,5 +241,46 @@ critical-net precedence (slack-ordered) does not cover clock nets.
 Whether the detailed route keeps the lag is read from R20's routed
 timing.
 
-R20's detailed route was started on its global route (``make route``,
-eight threads).
+R20's detailed route (``make route``, eight threads, 40 minutes for the
+router, 50 for the stage) went 57,111, 9,873, 8,060, 527, 306, 276, 213,
+145, 125, 44, 14, 7 and 6 violations (R17: 90,075 down to 445), none with
+a supply. The six: four Metal2 spacing markers at pins on the south edge
+(``out_tdata[0]``, ``rd_rdata[95]``, ``rd_arlen[2]`` and a tie net, at
+y = 1.0 um) and two Metal5 shorts, one over ``u_enc_pay1``'s street at
+(3,038.3, 217.5) um and one at the band's lower edge at (2,283.6, 1,437.6)
+um. Routed wire 13.57 m (R17: 16.48 m); signal nets are routed 1.110
+times their half perimeter (``runs/probes/route_vs_hpwl.py``; R17: 1.137),
+1.218 for the 165 nets over 2,000 um (R17: 1.343 for 379).
+
+Extracted, with no repair yet (``5_2_route_timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R20 routed
+     - R17 routed
+   * - setup WNS / TNS, slow (ns)
+     - -4.552 / -755.4
+     - -5.432 / -2,660.3
+   * - worst paths, slow
+     - ``u_dec_hlift`` -4.552 (1,022 endpoints, ``fifo_count[1]`` to
+       ``s1_previous[15]``), ``u_enc_pack`` -4.279, ``u_dec_fetch1``
+       -3.824
+     - ``u_mbist`` -5.432, ``u_dec_hlift`` -3.913
+   * - reset recovery, slow (ns)
+     - +2.788
+     - -3.234
+   * - hold WNS slow / fast (ns; TNS fast)
+     - -0.367 / -0.430 (-92.2)
+     - +0.044 / -0.019
+   * - setup, fast corner (ns)
+     - +2.230
+     - +1.670
+   * - router violations
+     - 6
+     - 445
+
+The hold misses are the macro inputs whose clock branch the global router
+detoured (above); the ECO stage repairs hold. R20's ECO stage was started
+(``make eco``, ten router iterations).
