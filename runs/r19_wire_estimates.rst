@@ -284,3 +284,58 @@ Extracted, with no repair yet (``5_2_route_timing.txt``):
 The hold misses are the macro inputs whose clock branch the global router
 detoured (above); the ECO stage repairs hold. R20's ECO stage was started
 (``make eco``, ten router iterations).
+
+Run R21: trees by place for the control nets only
+-------------------------------------------------
+
+R21 (c7fb5aa) builds the trees of ``flow/broadcast.tcl`` only for nets
+whose sinks are at least 90% reset, set or scan enable pins; on R21's
+global placement these are the core reset (380 buffers) and the scan
+enable (1,259 buffers). The wide data selects go back to gain-based
+buffering. ``make groute`` then ``make route`` in R21's folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R21
+     - R20
+     - R19
+   * - setup placed, slow (ns; TNS)
+     - -1.581 (-181.0)
+     - -2.585 (-262.5)
+     - -1.802 (-72.6)
+   * - setup after the tree (ns; TNS)
+     - -1.731 (-279.2)
+     - -2.747 (-464.7)
+     - -2.555 (-169.0)
+   * - global route overflow, Metal2 / 3 / 4 / 5
+     - 565 / 3,436 / 1,611 / 3,087 (8,699)
+     - 130 / 1,284 / 387 / 1,595 (3,396)
+     - 1,555 / 7,696 / 4,374 / 6,985 (20,610)
+   * - global route wire length
+     - 17.24 m
+     - 16.63 m
+     - 20.24 m
+   * - guides on a blocked layer over the macros
+     - 31,635 um on 292 nets (``u_enc_pay0`` 20,274)
+     - 10,782 um on 123 nets
+     - 71,506 um on 565 nets
+   * - on global routes, slow: core_clk setup, TNS, recovery (ns)
+     - -4.624, -617.0, +2.327
+     - -5.782, -925.6, +2.718
+     - -4.540, -953.1, -6.425
+   * - hold on global routes, slow / fast (ns)
+     - -0.563 / -0.673
+     - -1.079 / -1.026
+     - -0.099 / -0.278
+   * - street mouths
+     - all within; payload south mouth 387 of 441
+     - all within; 389 of 441
+     -
+
+Most of the gain in wire length and overflow comes from the reset and
+scan enable trees (R19 to R21: 20.24 to 17.24 m, 20,610 to 8,699); the
+trees of the wide data selects took R20 further (16.63 m, 3,396), at a
+cost in setup that R21 does not pay (after the tree -1.731 ns against
+R20's -2.747 ns; on global routes -4.624 against -5.782 ns).
