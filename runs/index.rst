@@ -353,6 +353,16 @@ global router's total after its congestion iterations.
      - 6 router violations (4 Metal2 spacing at edge pins, 2 Metal5 shorts), none with a supply
      - 82,924 / not read
      - 3,530 x 2,211
+   * - R20E
+     - a2fe7ef
+     - R20's routed database through the ECO stage (10 router iterations)
+     - -2.804 after the ECO
+     - -473.4 after the ECO
+     - +0.142 / -0.031 after the ECO
+     - not run
+     - 14 router violations after the ECO
+     - 82,924 / not read
+     - 3,530 x 2,211
 
 P6 differs from P5 only in ``flow/ties.tcl``: a port tied to a constant had
 been moved off the net named after it, so the written netlist drove that

@@ -339,3 +339,62 @@ scan enable trees (R19 to R21: 20.24 to 17.24 m, 20,610 to 8,699); the
 trees of the wide data selects took R20 further (16.63 m, 3,396), at a
 cost in setup that R21 does not pay (after the tree -1.731 ns against
 R20's -2.747 ns; on global routes -4.624 against -5.782 ns).
+
+Run R20E: R20 through the ECO stage
+-----------------------------------
+
+``make eco`` in R20's folder (the stage of 49cd228 as on main, ten router
+iterations, eight threads, 44 minutes beside R21's route). The repair
+inserted 370 buffers for slew and capacitance, resized 158 cells and put
+in 161 buffers for setup (its own estimate: -2.365 ns) and 276 for hold;
+1,424 cells in all, wires taken off 5,905 nets. 198 new cells stood on a
+macro and went to the nearest row (160 into a street); 426 repaired cells
+still moved more than 50 um in legalization (799.3 um at most); 330 nets
+came out of the incremental global route detoured and 56 got their old
+guides back. Its router went 44,087, 3,430, 2,504, 130, 107, 98, 23, 22,
+21, 21 and 14. From ``5_3_eco_summary.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R20 routed
+     - R20E
+     - R17E, for comparison
+   * - setup WNS / TNS, slow (ns)
+     - -4.552 / -755.4
+     - -2.804 / -473.4
+     - -8.394 / -1,812.0
+   * - hold WNS slow / fast (ns)
+     - -0.367 / -0.430
+     - +0.142 / -0.031 (TNS -0.078)
+     - +0.051 / +0.024
+   * - setup WNS, fast (ns)
+     - +2.230
+     - +2.215
+     - -0.648
+   * - slew / capacitance violations, slow
+     - 609 / 253
+     - 230 / 100
+     - 292 / 200
+   * - router violations
+     - 6
+     - 14
+     - 594
+   * - antenna nets
+     - 1,272
+     - 1,254
+     - 1,238
+
+For the first time the ECO stage gains setup instead of losing it: the
+nets it unwires are laid again into a fabric with room. Worst paths after
+it (``5_3_eco_timing.txt``): ``u_dec_hlift`` -2.804 ns on 839 endpoints
+(``lift_half`` to ``s1_previous[14]``, 40 levels), ``u_dec_line2``
+-2.048 ns (the macro's read through its clock pin into ``read_data[27]``)
+and ``u_dec_line3`` -1.531 ns on 40 endpoints (BIST background into the
+macro): the last two sit behind the macro clock net that the global
+router laid long, whose clock now arrives late at those macros. Reset
+recovery +2.814 ns.
+
+R20E's antenna, final and GDS stages were started (``make gds``, three
+antenna rounds).
