@@ -61,7 +61,7 @@ finds in two pieces) are open, each a row of `signoff/pending`; the
 function and project checks did not run on R17E. R10E's full run
 (`runs/r10e_eco.rst`) ended SIGNOFF OPEN with 22 checks passing. Rows that
 name R1 come from the first floorplan's full sign-off run. The picture is
-R16's placement, which R17 shares. Each row
+R20's placement (`make picture` in R20's folder). Each row
 names its run: R19's and R20's figures were recorded in 7d057fe, 0cefedf and 6fdf12a (the scripts of 3aec2d5 and ec8c683), R20E's in 29c93e5, R17E's sign-off figures in 92e989d (the
 scripts of 49cd228 with R17's stages), R17's in the commit that added its
 record (the scripts of 93bc708, with R16's stages of 74974bd), R14E's,
