@@ -363,6 +363,16 @@ global router's total after its congestion iterations.
      - 14 router violations after the ECO
      - 82,924 / not read
      - 3,530 x 2,211
+   * - R21
+     - a2fe7ef
+     - R19 with buffer trees by place for reset and scan enable nets only (c7fb5aa); detailed route
+     - -1.581 placed, -1.731 after the tree, -4.624 on global routes, on the fitted estimates; -3.628 routed with no repair (recovery +2.639)
+     - -181.0 placed, -279.2 after the tree, -617.0 on global routes, -538.3 routed
+     - +0.094 / +0.029 after the tree, -0.274 / -0.468 routed
+     - 8,699
+     - 17 router violations (8 Metal2 spacing at edge pins, 9 Metal5 shorts), none with a supply
+     - 82,924 / not read
+     - 3,530 x 2,211
 
 P6 differs from P5 only in ``flow/ties.tcl``: a port tied to a constant had
 been moved off the net named after it, so the written netlist drove that

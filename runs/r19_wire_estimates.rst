@@ -398,3 +398,37 @@ recovery +2.814 ns.
 
 R20E's antenna, final and GDS stages were started (``make gds``, three
 antenna rounds).
+
+R21's detailed route (eight threads beside R20's ECO stage, 62 minutes
+for the router) went 65,586, 12,566, 10,484, 1,514, 1,232, 1,086, 928,
+768, 595, 278, 129, 64 and 17 violations, none with a supply: eight
+Metal2 spacing markers at pins on the south edge (y = 1.0 um, as in R20)
+and nine Metal5 shorts, five of them over ``u_dec_fetch0``'s street at
+x = 3,111 to 3,123 um, y = 262 to 288 um. Routed wire 14.12 m.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, no repair, slow corner
+     - R21
+     - R20
+   * - setup WNS / TNS (ns)
+     - -3.628 / -538.3
+     - -4.552 / -755.4
+   * - worst paths (ns)
+     - ``u_dec_hlift`` -3.628 (954 endpoints), ``u_enc_pack`` -3.593,
+       ``u_dec_fetch0`` -2.403
+     - ``u_dec_hlift`` -4.552, ``u_enc_pack`` -4.279, ``u_dec_fetch1``
+       -3.824
+   * - reset recovery (ns)
+     - +2.639
+     - +2.788
+   * - hold WNS slow / fast (ns)
+     - -0.274 / -0.468
+     - -0.367 / -0.430
+   * - router violations
+     - 17
+     - 6
+
+R21 routes to nearly the same residue with 0.9 ns better setup; its ECO
+stage was started.
