@@ -33,8 +33,9 @@ R19's global routes passes. R20's detailed router ended at 6 violations
 long. Through the ECO stage (R20E) setup improved for the first time, to
 -2.804 ns with TNS -473 ns, hold to +0.142 / -0.031 ns, slew misses from
 609 to 230, with 14 router violations after it (R17E lost setup, -5.432
-to -8.394 ns). R21 (c7fb5aa) keeps the trees for those control nets only,
-since for the wide data selects they cost setup. Run R17 (`runs/r17_metal3_guides.rst`) took R16's
+to -8.394 ns). R21 (c7fb5aa), now the flow's state, keeps the trees for
+those control nets only, since for the wide data selects they cost setup:
+it routes to 17 violations with setup -3.628 ns before repair. Run R17 (`runs/r17_metal3_guides.rst`) took R16's
 placement through global routing with Metal3 at 70% of its tracks instead of
 50% (93bc708): the global router had let guides through on Metal3 and Metal4
 over the macros, which block both, and the detailed router's residue lay
@@ -62,7 +63,7 @@ function and project checks did not run on R17E. R10E's full run
 (`runs/r10e_eco.rst`) ended SIGNOFF OPEN with 22 checks passing. Rows that
 name R1 come from the first floorplan's full sign-off run. The picture is
 R20's placement (`make picture` in R20's folder). Each row
-names its run: R19's and R20's figures were recorded in 7d057fe, 0cefedf and 6fdf12a (the scripts of 3aec2d5 and ec8c683), R20E's in 29c93e5, R17E's sign-off figures in 92e989d (the
+names its run: R19's and R20's figures were recorded in 7d057fe, 0cefedf and 6fdf12a (the scripts of 3aec2d5 and ec8c683), R20E's in 29c93e5, R21's in c177e13 (the scripts of c7fb5aa), R17E's sign-off figures in 92e989d (the
 scripts of 49cd228 with R17's stages), R17's in the commit that added its
 record (the scripts of 93bc708, with R16's stages of 74974bd), R14E's,
 R15's, R15E's and R16's in e94851f, 43a4116 and 456a72f (the scripts of
@@ -73,11 +74,11 @@ fcb48bd for R14E, of a37ed68 and 74974bd for R15 and R16), R14's from
 | target | specification | measured | run |
 |---|---|---|---|
 | global route overflow | 0 | 3,396 with the reset and scan enable trees built by place (R20); 20,610 (R19, fitted estimates); 17,652 with the stage's adjustments (R17, Metal3 at 70%); 34,647 (R16) and 34,503 (R15) with Metal3 at 50%; 37,192 (R14); R1: 74,644 | R20, R19, R17, R16, R15, R14 |
-| `core_clk` setup, slow corner | 0 | R20E: -2.804 ns after the ECO stage (TNS -473 ns; `u_dec_hlift`, 839 endpoints); R20: -4.552 ns routed with no repair (TNS -755 ns; `u_dec_hlift`, 1,022 endpoints), -5.782 ns on global routes with the fitted estimates; R17: -2.718 ns on global routes, -5.432 ns routed with no repair (`u_mbist` read comparison; `u_dec_hlift` -3.913 ns on 1,701 endpoints), -8.394 ns after the ECO stage (R17E, `u_dec_hlift`, 1,739 endpoints); R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes, -5.485 ns routed; R17E sign-off: -8.370 ns (2,022 endpoints; typical -2.985 ns); R14E sign-off: -11.109 ns (2,462 endpoints); R10E: -8.584 ns | R20E, R20, R17, R17E and R16 stages, R17E, R14E and R10E sign-off |
+| `core_clk` setup, slow corner | 0 | R21: -3.628 ns routed with no repair (TNS -538 ns); R20E: -2.804 ns after the ECO stage (TNS -473 ns; `u_dec_hlift`, 839 endpoints); R20: -4.552 ns routed with no repair (TNS -755 ns; `u_dec_hlift`, 1,022 endpoints), -5.782 ns on global routes with the fitted estimates; R17: -2.718 ns on global routes, -5.432 ns routed with no repair (`u_mbist` read comparison; `u_dec_hlift` -3.913 ns on 1,701 endpoints), -8.394 ns after the ECO stage (R17E, `u_dec_hlift`, 1,739 endpoints); R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes, -5.485 ns routed; R17E sign-off: -8.370 ns (2,022 endpoints; typical -2.985 ns); R14E sign-off: -11.109 ns (2,462 endpoints); R10E: -8.584 ns | R21, R20E, R20, R17, R17E and R16 stages, R17E, R14E and R10E sign-off |
 | hold, slow and fast corners | 0 | R20E: +0.142 and -0.031 ns (TNS -0.078 ns) after the ECO stage; R20 routed with no repair: -0.367 and -0.430 ns (SRAM inputs); R17E sign-off: met at every corner in every mode; R17E: +0.051 and +0.024 ns after the ECO stage; R17: +0.044 and -0.019 ns routed with no repair; R16: +0.080 and +0.025 ns after the tree; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R20E ECO stage, R20 route, R17E sign-off and ECO stage, R17 route, R16 clock tree, R14E and R10E sign-off |
 | macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | 1.796 ns, 0.570 ns (R15 and R16, with the macro branch's buffers 200 um apart); R14: 1.614 ns, 0.478 ns | R15 and R16 clock tree, R14 |
 | street mouths | at most 80% of the adjusted Metal2 and Metal4 tracks | every mouth within; the payload street's south mouth 438 nets against 441 (R15, R16; R14: 468) | `make check-floorplan` on R15 and R16 |
-| router violations, shorts | 0 | R20: 6 after 13 iterations (4 Metal2 spacing at edge pins, 2 Metal5 shorts), none with a supply; R17: 445 after 13 iterations (302 Metal5 shorts; 179 over `u_enc_pay0`, 111 over the decoder line macros, 148 in the logic area), none with a supply; R16: 769; R15: 688; R14: 1,917; R10: 4,379; sign-off's routing check on R17E (after the ECO and antenna stages): 287 shorts, 561 markers, 374 of them under `u_enc_pay0`; R14E: 1,247 shorts, 1,852 markers; R1: 99,759 after 5 iterations | R20, R17, R16, R15, R14 and R10 route stage, R17E and R14E sign-off, R1 |
+| router violations, shorts | 0 | R21: 17 (8 Metal2 spacing at edge pins, 9 Metal5 shorts); R20: 6 after 13 iterations (4 Metal2 spacing at edge pins, 2 Metal5 shorts), none with a supply; R17: 445 after 13 iterations (302 Metal5 shorts; 179 over `u_enc_pay0`, 111 over the decoder line macros, 148 in the logic area), none with a supply; R16: 769; R15: 688; R14: 1,917; R10: 4,379; sign-off's routing check on R17E (after the ECO and antenna stages): 287 shorts, 561 markers, 374 of them under `u_enc_pay0`; R14E: 1,247 shorts, 1,852 markers; R1: 99,759 after 5 iterations | R21, R20, R17, R16, R15, R14 and R10 route stage, R17E and R14E sign-off, R1 |
 | antenna | no violation | 72 nets after one antenna round (2,046 diodes; 1,238 before it); R14E: 79 | R17E and R14E sign-off; R10E: 111 |
 | static drop, five taps a rail | at most 1.6% | 1.345% VDD, 1.534% VSS (R17E, with the taps of the power stage's report); 1.23% and 1.39% with the one-row SRAM stacks (R14E); R1: 20.0% and 21.3% | R17E sign-off (`--only ir`), R14E sign-off (ir) |
 | DRC, LVS | no marker, clean | DRC: 43 spacing markers and TM2.c (R14E: 106; R1: 10,280); LVS: 43 shorts, VDD and VSS among them (R14E: 88) | R17E sign-off (drc, lvs) |
