@@ -35,22 +35,10 @@ long. Through the ECO stage (R20E) setup improved for the first time, to
 609 to 230, with 14 router violations after it (R17E lost setup, -5.432
 to -8.394 ns). R21 (c7fb5aa), now the flow's state, keeps the trees for
 those control nets only, since for the wide data selects they cost setup:
-it routes to 17 violations with setup -3.628 ns before repair. Run R17 (`runs/r17_metal3_guides.rst`) took R16's
-placement through global routing with Metal3 at 70% of its tracks instead of
-50% (93bc708): the global router had let guides through on Metal3 and Metal4
-over the macros, which block both, and the detailed router's residue lay
-exactly there, as upright Metal5 jogs crossing other nets. R17's global
-route overflows by 17,652 (R16: 34,647), and its router ended at 445
-violations (R16: 769, R15: 688, R14: 1,917), none with a supply; most of
-what is left lies over the payload macro's lowest 40 um and in the logic
-area. Routed with no repair, setup is -5.432 ns (R16: -5.485 ns). The ECO
-stage is not usable yet: it gives a share of the nets it unwired long
-detours (its router keeps the other nets' wires) and let the legalizer
-take its buffers up to 837 um from their pins. Both are now treated in the stage
-(49cd228): a probe on R16 ended at -9.045 ns with them and -16.191 ns
-without, against -5.485 ns unrepaired, and on R17 (run R17E) the stage
-took setup from -5.432 to -8.394 ns while it met hold at both corners and
-cut slew misses from 1,235 to 292; its router ended at 594. The latest
+it routes to 17 violations with setup -3.628 ns before repair. Before
+these runs, R17 (`runs/r17_metal3_guides.rst`; Metal3 at 70% in the
+global router, 93bc708) had routed to 445 violations with setup -5.432 ns,
+and its ECO stage (R17E, 49cd228) had lost setup (-8.394 ns). The latest
 sign-off is run R17E's (R17E's antenna, final and GDS stages, every layout,
 deck, timing and logic check; `runs/r17_metal3_guides.rst`): 287 shorts
 and 561 markers in the routing check (R14E: 1,247 and 1,852), 374 of the
@@ -143,13 +131,13 @@ Open (each a row of `signoff/pending` unless noted):
   has run on R20.
 - Slack, electrical limits and antennas stand at R17E's sign-off figures
   (setup -8.370 ns; 301 slew and 200 capacitance misses; 72 antenna nets).
-  The ECO stage repairs by estimate (-1.885 ns by the resizer's count on
-  R17E), and the gain is lost when the unwired nets are laid into a full
-  fabric: the incremental global route gives a share of them long detours
-  (a repair buffer on R17E drives 1.47 pF), and the legalizer took the
-  repair's buffers for macro pins up to 837 um away (R17's record). The
-  router itself keeps the other nets' wires (100,495 of 108,447 nets
-  unchanged on R17E).
+  On R17 the ECO stage's repair was lost when the nets it unwired were laid
+  into a full fabric; on R20, with room, the same stage took setup from
+  -4.552 to -2.804 ns (R20E), and what limits it now is `u_dec_hlift`'s
+  40-level path and two macros whose clock arrives late behind the macro
+  clock net `clknet_2_3_0_macro_clock`, which the global router laid in
+  3,175 um of guides (the critical-net precedence does not cover clock
+  nets).
 - Parasitics: sign-off's extraction finds one spare tie net of R17E in two
   pieces; not traced.
 - The place stage's setup repair builds chains of single-load buffers
