@@ -373,6 +373,16 @@ global router's total after its congestion iterations.
      - 17 router violations (8 Metal2 spacing at edge pins, 9 Metal5 shorts), none with a supply
      - 82,924 / not read
      - 3,530 x 2,211
+   * - R21E
+     - a2fe7ef
+     - R21's routed database through the ECO stage (10 router iterations)
+     - -4.150 after the ECO (``u_dec_line3`` SRAM input behind a displaced hold buffer; ``u_dec_hlift`` -1.789)
+     - -232.4 after the ECO
+     - +0.082 / -0.030 after the ECO
+     - not run
+     - 63 router violations after the ECO
+     - 82,924 / not read
+     - 3,530 x 2,211
 
 P6 differs from P5 only in ``flow/ties.tcl``: a port tied to a constant had
 been moved off the net named after it, so the written netlist drove that

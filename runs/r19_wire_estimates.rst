@@ -432,3 +432,47 @@ x = 3,111 to 3,123 um, y = 262 to 288 um. Routed wire 14.12 m.
 
 R21 routes to nearly the same residue with 0.9 ns better setup; its ECO
 stage was started.
+
+Run R21E: R21 through the ECO stage
+-----------------------------------
+
+``make eco`` in R21's folder (ten router iterations, eight threads beside
+R20E's antenna stage, 51 minutes). The repair added 2,316 cells (385
+buffers for slew and capacitance, 348 resized and 302 buffers for setup,
+its own estimate -1.646 ns, and 392 hold buffers), took wires off 6,867
+nets; 326 new cells stood on a macro and went to the nearest row, 659
+repaired cells moved more than 50 um in legalization (799.3 um at most),
+288 nets came out detoured and 46 got their old guides back. Router:
+54,660, 4,782, 3,506, 466, 372, 352, 288, 249, 198, 115 and 63.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R21 routed
+     - R21E
+     - R20E
+   * - setup WNS / TNS, slow (ns)
+     - -3.628 / -538.3
+     - -4.150 / -232.4
+     - -2.804 / -473.4
+   * - hold WNS slow / fast (ns)
+     - -0.274 / -0.468
+     - +0.082 / -0.030 (TNS -0.090)
+     - +0.142 / -0.031
+   * - slew / capacitance violations
+     - 615 / 256
+     - 238 / 112
+     - 230 / 100
+   * - router violations
+     - 17
+     - 63
+     - 14
+
+R21E halves the total negative slack and brings ``u_dec_hlift`` to
+-1.789 ns (734 endpoints), but its worst slack is two SRAM data inputs of
+``u_dec_line3``: the hold buffer ``u_dec_line3/hold17609`` (a
+``sg13g2_buf_4``) drives 1.18 pF to ``A_DIN[18]`` (2.89 ns), a repaired
+cell that legalization took far from the pin. The ECO's legalization
+displacement (659 cells over 50 um here) is the stage's weakness that
+this run shows most.
