@@ -355,12 +355,12 @@ global router's total after its congestion iterations.
      - 3,530 x 2,211
    * - R20E
      - a2fe7ef
-     - R20's routed database through the ECO stage (10 router iterations)
-     - -2.804 after the ECO
-     - -473.4 after the ECO
-     - +0.142 / -0.031 after the ECO
+     - R20's routed database through the ECO stage (10 router iterations), three antenna rounds, final stage and filled GDS
+     - -2.804 after the ECO, -2.753 after the antenna stage
+     - -473.4 after the ECO, -431.5 after the antenna stage
+     - +0.142 / -0.031 after the ECO, +0.049 / -0.291 after the antenna stage
      - not run
-     - 14 router violations after the ECO
+     - 14 router violations after the ECO, 47 after the antenna stage; no antenna net left
      - 82,924 / not read
      - 3,530 x 2,211
    * - R21

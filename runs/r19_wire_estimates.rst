@@ -396,8 +396,14 @@ macro): the last two sit behind the macro clock net that the global
 router laid long, whose clock now arrives late at those macros. Reset
 recovery +2.814 ns.
 
-R20E's antenna, final and GDS stages were started (``make gds``, three
-antenna rounds).
+R20E's antenna, final and GDS stages (``make gds``, three antenna rounds
+of ten router iterations each, eight threads, about 85 minutes beside
+R21's ECO stage): the rounds found 1,254, 53 and 3 antenna nets and put in
+2,012, 100 and 3 diodes, and ``check_antennas`` then finds none. The
+router ended at 47 violations. From ``5_4_antenna_timing.txt``: setup
+-2.753 ns (TNS -431.5 ns), hold +0.049 ns slow and -0.291 ns fast (TNS
+-0.664 ns), reset recovery +3.397 ns. Final, stream and fill ended (fill
+126 s).
 
 R21's detailed route (eight threads beside R20's ECO stage, 62 minutes
 for the router) went 65,586, 12,566, 10,484, 1,514, 1,232, 1,086, 928,
