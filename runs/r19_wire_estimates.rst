@@ -482,3 +482,62 @@ R21E halves the total negative slack and brings ``u_dec_hlift`` to
 cell that legalization took far from the pin. The ECO's legalization
 displacement (659 cells over 50 um here) is the stage's weakness that
 this run shows most.
+
+Sign-off on R20E
+----------------
+
+``signoff run signoff/bixbyite_wfs.toml --only layout,decks,timing,logic -j 6``
+(signoff 1.6d) in R20's folder on R20E's final database and filled GDS,
+with the configuration of ec8c683; 40 minutes. The function and project
+checks did not run. Verdict SIGNOFF FAIL, failed: antenna and parasitics,
+each only because its pending row (R17E's) no longer matches a miss; both
+rows go.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R20E
+     - R17E
+   * - routing
+     - one Metal5 short (``net5245`` to ``u_enc_line3/net11928`` at
+       (1,068.5, 1,821.1) um, over ``u_enc_line3``), no other marker
+     - 287 shorts, 561 markers
+   * - drc (filled GDS)
+     - only TM2.c, the chip's (590 rules run)
+     - 43 markers and TM2.c
+   * - lvs
+     - one short, the routing check's; no supply in it
+     - 43 shorts, VDD and VSS among them
+   * - antenna
+     - passes (no net)
+     - 72 nets
+   * - parasitics
+     - passes
+     - one net in two pieces
+   * - slack, setup at the slow corner
+     - -2.753 ns, 953 of 40,038 endpoints (``u_dec_hlift/lift_half`` to
+       ``s1_previous[14]``); output setup -0.183 ns on 7 ports; recovery
+       met
+     - -8.370 ns, 2,022 endpoints; recovery -5.428 ns
+   * - slack, hold
+     - -0.226 ns typical, -0.291 ns fast, on 6 SRAM data inputs of
+       ``u_dec_line3`` (``A_DIN[60]`` worst)
+     - met
+   * - electrical, slow corner
+     - 150 pins over the slew limit, 79 over the capacitance limit
+     - 301 and 200
+   * - clocks
+     - passes
+     - passes
+   * - ir
+     - 1.317% VDD, 1.548% VSS
+     - 1.345% and 1.534%
+   * - placement, grid, macros, size, structure, equiv, rtl, crossings,
+       power, corners, sdc, constrained, exceptions
+     - pass
+     - pass
+
+What stays open on R20E: one short, setup (-2.753 ns), hold at six macro
+inputs behind the late macro clock, and electrical misses on nets the ECO
+laid again.
