@@ -39,19 +39,19 @@ it routes to 17 violations with setup -3.628 ns before repair. Before
 these runs, R17 (`runs/r17_metal3_guides.rst`; Metal3 at 70% in the
 global router, 93bc708) had routed to 445 violations with setup -5.432 ns,
 and its ECO stage (R17E, 49cd228) had lost setup (-8.394 ns). The latest
-sign-off is run R17E's (R17E's antenna, final and GDS stages, every layout,
-deck, timing and logic check; `runs/r17_metal3_guides.rst`): 287 shorts
-and 561 markers in the routing check (R14E: 1,247 and 1,852), 374 of the
-markers under the payload macro, 72 antenna nets, setup -8.370 ns, 43 LVS
-shorts and 43 DRC markers, while the clock-pin slew and the static drop
-(1.345% VDD, 1.534% VSS) pass. Routing, antenna, drc, lvs, slack,
-electrical and parasitics (one spare tie net that sign-off's extraction
-finds in two pieces) are open, each a row of `signoff/pending`; the
-function and project checks did not run on R17E. R10E's full run
+sign-off is run R20E's (R20E's three antenna rounds, final and GDS
+stages; every layout, deck, timing and logic check;
+`runs/r19_wire_estimates.rst`): one Metal5 short in the routing check and
+in LVS (R17E: 287 and 43), no DRC marker but TM2.c, no antenna net, setup
+-2.753 ns, hold -0.291 ns at six SRAM inputs behind the late macro clock,
+150 slew and 79 capacitance misses; clocks, parasitics and the static drop
+(1.317% VDD, 1.548% VSS) pass. Routing, lvs, slack and electrical are
+open, each a row of `signoff/pending`; the function and project checks did
+not run on R20E. R10E's full run
 (`runs/r10e_eco.rst`) ended SIGNOFF OPEN with 22 checks passing. Rows that
 name R1 come from the first floorplan's full sign-off run. The picture is
 R20's placement (`make picture` in R20's folder). Each row
-names its run: R19's and R20's figures were recorded in 7d057fe, 0cefedf and 6fdf12a (the scripts of 3aec2d5 and ec8c683), R20E's in 29c93e5, R21's in c177e13 (the scripts of c7fb5aa), R17E's sign-off figures in 92e989d (the
+names its run: R19's and R20's figures were recorded in 7d057fe, 0cefedf and 6fdf12a (the scripts of 3aec2d5 and ec8c683), R20E's in 29c93e5, a8196df and 4e4eb9a (sign-off), R21's in c177e13 (the scripts of c7fb5aa), R17E's sign-off figures in 92e989d (the
 scripts of 49cd228 with R17's stages), R17's in the commit that added its
 record (the scripts of 93bc708, with R16's stages of 74974bd), R14E's,
 R15's, R15E's and R16's in e94851f, 43a4116 and 456a72f (the scripts of
@@ -62,17 +62,17 @@ fcb48bd for R14E, of a37ed68 and 74974bd for R15 and R16), R14's from
 | target | specification | measured | run |
 |---|---|---|---|
 | global route overflow | 0 | 3,396 with the reset and scan enable trees built by place (R20); 20,610 (R19, fitted estimates); 17,652 with the stage's adjustments (R17, Metal3 at 70%); 34,647 (R16) and 34,503 (R15) with Metal3 at 50%; 37,192 (R14); R1: 74,644 | R20, R19, R17, R16, R15, R14 |
-| `core_clk` setup, slow corner | 0 | R21: -3.628 ns routed with no repair (TNS -538 ns); R20E: -2.804 ns after the ECO stage (TNS -473 ns; `u_dec_hlift`, 839 endpoints); R20: -4.552 ns routed with no repair (TNS -755 ns; `u_dec_hlift`, 1,022 endpoints), -5.782 ns on global routes with the fitted estimates; R17: -2.718 ns on global routes, -5.432 ns routed with no repair (`u_mbist` read comparison; `u_dec_hlift` -3.913 ns on 1,701 endpoints), -8.394 ns after the ECO stage (R17E, `u_dec_hlift`, 1,739 endpoints); R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes, -5.485 ns routed; R17E sign-off: -8.370 ns (2,022 endpoints; typical -2.985 ns); R14E sign-off: -11.109 ns (2,462 endpoints); R10E: -8.584 ns | R21, R20E, R20, R17, R17E and R16 stages, R17E, R14E and R10E sign-off |
-| hold, slow and fast corners | 0 | R20E: +0.142 and -0.031 ns (TNS -0.078 ns) after the ECO stage; R20 routed with no repair: -0.367 and -0.430 ns (SRAM inputs); R17E sign-off: met at every corner in every mode; R17E: +0.051 and +0.024 ns after the ECO stage; R17: +0.044 and -0.019 ns routed with no repair; R16: +0.080 and +0.025 ns after the tree; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R20E ECO stage, R20 route, R17E sign-off and ECO stage, R17 route, R16 clock tree, R14E and R10E sign-off |
+| `core_clk` setup, slow corner | 0 | R20E sign-off: -2.753 ns (953 endpoints); R21: -3.628 ns routed with no repair (TNS -538 ns); R20E: -2.804 ns after the ECO stage (TNS -473 ns; `u_dec_hlift`, 839 endpoints); R20: -4.552 ns routed with no repair (TNS -755 ns; `u_dec_hlift`, 1,022 endpoints), -5.782 ns on global routes with the fitted estimates; R17: -2.718 ns on global routes, -5.432 ns routed with no repair (`u_mbist` read comparison; `u_dec_hlift` -3.913 ns on 1,701 endpoints), -8.394 ns after the ECO stage (R17E, `u_dec_hlift`, 1,739 endpoints); R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes, -5.485 ns routed; R17E sign-off: -8.370 ns (2,022 endpoints; typical -2.985 ns); R14E sign-off: -11.109 ns (2,462 endpoints); R10E: -8.584 ns | R21, R20E, R20, R17, R17E and R16 stages, R17E, R14E and R10E sign-off |
+| hold, slow and fast corners | 0 | R20E sign-off: -0.226 ns typical, -0.291 ns fast on 6 SRAM inputs of `u_dec_line3`; R20E: +0.142 and -0.031 ns (TNS -0.078 ns) after the ECO stage; R20 routed with no repair: -0.367 and -0.430 ns (SRAM inputs); R17E sign-off: met at every corner in every mode; R17E: +0.051 and +0.024 ns after the ECO stage; R17: +0.044 and -0.019 ns routed with no repair; R16: +0.080 and +0.025 ns after the tree; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R20E ECO stage, R20 route, R17E sign-off and ECO stage, R17 route, R16 clock tree, R14E and R10E sign-off |
 | macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | 1.796 ns, 0.570 ns (R15 and R16, with the macro branch's buffers 200 um apart); R14: 1.614 ns, 0.478 ns | R15 and R16 clock tree, R14 |
 | street mouths | at most 80% of the adjusted Metal2 and Metal4 tracks | every mouth within; the payload street's south mouth 438 nets against 441 (R15, R16; R14: 468) | `make check-floorplan` on R15 and R16 |
-| router violations, shorts | 0 | R21: 17 (8 Metal2 spacing at edge pins, 9 Metal5 shorts); R20: 6 after 13 iterations (4 Metal2 spacing at edge pins, 2 Metal5 shorts), none with a supply; R17: 445 after 13 iterations (302 Metal5 shorts; 179 over `u_enc_pay0`, 111 over the decoder line macros, 148 in the logic area), none with a supply; R16: 769; R15: 688; R14: 1,917; R10: 4,379; sign-off's routing check on R17E (after the ECO and antenna stages): 287 shorts, 561 markers, 374 of them under `u_enc_pay0`; R14E: 1,247 shorts, 1,852 markers; R1: 99,759 after 5 iterations | R21, R20, R17, R16, R15, R14 and R10 route stage, R17E and R14E sign-off, R1 |
-| antenna | no violation | 72 nets after one antenna round (2,046 diodes; 1,238 before it); R14E: 79 | R17E and R14E sign-off; R10E: 111 |
-| static drop, five taps a rail | at most 1.6% | 1.345% VDD, 1.534% VSS (R17E, with the taps of the power stage's report); 1.23% and 1.39% with the one-row SRAM stacks (R14E); R1: 20.0% and 21.3% | R17E sign-off (`--only ir`), R14E sign-off (ir) |
-| DRC, LVS | no marker, clean | DRC: 43 spacing markers and TM2.c (R14E: 106; R1: 10,280); LVS: 43 shorts, VDD and VSS among them (R14E: 88) | R17E sign-off (drc, lvs) |
+| router violations, shorts | 0 | R21: 17 (8 Metal2 spacing at edge pins, 9 Metal5 shorts); R20: 6 after 13 iterations (4 Metal2 spacing at edge pins, 2 Metal5 shorts), none with a supply; R17: 445 after 13 iterations (302 Metal5 shorts; 179 over `u_enc_pay0`, 111 over the decoder line macros, 148 in the logic area), none with a supply; R16: 769; R15: 688; R14: 1,917; R10: 4,379; sign-off's routing check on R20E: one Metal5 short; on R17E: 287 shorts, 561 markers, 374 of them under `u_enc_pay0`; R14E: 1,247 shorts, 1,852 markers; R1: 99,759 after 5 iterations | R21, R20, R17, R16, R15, R14 and R10 route stage, R17E and R14E sign-off, R1 |
+| antenna | no violation | none after three antenna rounds (1,254, 53 and 3 nets; 2,115 diodes); R17E: 72 after one round | R20E and R17E sign-off |
+| static drop, five taps a rail | at most 1.6% | 1.317% VDD, 1.548% VSS (R20E); 1.345% and 1.534% (R17E, with the taps of the power stage's report); 1.23% and 1.39% with the one-row SRAM stacks (R14E); R1: 20.0% and 21.3% | R20E sign-off (ir), R17E sign-off (`--only ir`), R14E sign-off (ir) |
+| DRC, LVS | no marker, clean | DRC: none but TM2.c, the chip's (R17E: 43 markers; R1: 10,280); LVS: one short, no supply in it (R17E: 43 shorts, VDD and VSS among them) | R20E and R17E sign-off (drc, lvs) |
 | density after fill | every layer and window | every rule passes but TM2.c, which is the chip's (see below) | R17E, R14E and R10E sign-off (drc, the kit's density deck); `make density-check` on R1 |
-| clock-pin slew, typical corner | at most 150 ps | passes (R14E: 214.63 ps on 8 pins) | R17E sign-off (clocks) |
-| logic checks on the final netlist | pass | equiv, rtl, structure, crossings pass on R17E; gatesim passed on R14E and did not run on R17E | R17E and R14E sign-off |
+| clock-pin slew, typical corner | at most 150 ps | passes (R14E: 214.63 ps on 8 pins) | R20E and R17E sign-off (clocks) |
+| logic checks on the final netlist | pass | equiv, rtl, structure, crossings pass on R20E and R17E; gatesim passed on R14E and did not run since | R20E, R17E and R14E sign-off |
 | scan shift and capture, BIST, four-state run | pass | shift: 16 chains, 18,814 flops, no mismatch; capture: 8 patterns, 137,832 chain bits and 2,664 output bits, no mismatch; BIST with a stuck-at and a coupling fault per macro size sets only that macro's bit; four-state run passes (their bad-input cases last ran on R1's netlist) | own checks on R14E's final netlist (R10E: the same results) |
 | decap, spares | at least 5%; about 2% with a group within 150 um | 5.50%; 2,070 spare gates in 230 groups, 1.94%, 285 logic cells without a group within 150 um (R14E; R10E: 5.42%, 1.76%, 96 cells) | own checks on R14E's final database |
 | encoder cycles a precinct | at most 473 (requirements: 320) | 383.5 | bench `test=workload` |
@@ -119,27 +119,27 @@ Closed:
   the GDS stream and the views, each seen to fail on a broken input.
 - The macro clock advance (1.796 ns slow, 0.570 ns fast after the tree on
   R15 and R16), the street mouth budgets on R15's and R16's placement, and
-  the static drop on the one-row SRAM stacks (R14E, and R17E at 1.345% and
-  1.534%), and the clock-pin slew (R17E).
+  the static drop on the one-row SRAM stacks (R14E, R17E, and R20E at
+  1.317% and 1.548%), and the clock-pin slew (R17E, R20E).
+- On R20E's filled layout (sign-off of the layout, deck, timing and logic
+  checks): no antenna net, no DRC marker but the chip's TM2.c, parasitics
+  on every net.
 
 Open (each a row of `signoff/pending` unless noted):
 
-- Routing. R20's router ended at 6 violations (4 Metal2 spacing markers
-  at pins on the south edge, 2 Metal5 shorts), none with a supply; its
-  global route overflows by 3,396. The sign-off figures (287 shorts, 561
-  markers) are still R17E's, whose router had ended at 445; no sign-off
-  has run on R20.
-- Slack, electrical limits and antennas stand at R17E's sign-off figures
-  (setup -8.370 ns; 301 slew and 200 capacitance misses; 72 antenna nets).
-  On R17 the ECO stage's repair was lost when the nets it unwired were laid
-  into a full fabric; on R20, with room, the same stage took setup from
-  -4.552 to -2.804 ns (R20E), and what limits it now is `u_dec_hlift`'s
-  40-level path and two macros whose clock arrives late behind the macro
-  clock net `clknet_2_3_0_macro_clock`, which the global router laid in
-  3,175 um of guides (the critical-net precedence does not cover clock
-  nets).
-- Parasitics: sign-off's extraction finds one spare tie net of R17E in two
-  pieces; not traced.
+- Routing and LVS: one Metal5 short on R20E (`net5245` to
+  `u_enc_line3/net11928` over `u_enc_line3`); the flow's router ended at
+  47 after the antenna rounds, and R21 (the flow's state) routes to 17
+  before its ECO stage.
+- Slack and electrical limits, at R20E's sign-off figures: setup
+  -2.753 ns (`u_dec_hlift`'s 40-level path, the place stage's rebuffer
+  chains among its cells), hold -0.291 ns at six SRAM inputs of
+  `u_dec_line3`, whose clock arrives late behind the macro clock net
+  `clknet_2_3_0_macro_clock` (3,175 um of global-route guides; the
+  critical-net precedence does not cover clock nets), and 150 slew and 79
+  capacitance misses on nets the ECO laid again. On R21E the ECO stage's
+  legalization moved 659 repaired cells more than 50 um, and one such
+  hold buffer drives 1.18 pF into an SRAM input (-4.150 ns).
 - The place stage's setup repair builds chains of single-load buffers
   (62 `rebuffer` cells in series on R15's worst path); the second repair
   pass after legalization recovers most of what legalization costs them,
