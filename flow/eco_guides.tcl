@@ -158,7 +158,7 @@ proc net_half_perimeter {net} {
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
-    set b [[$iterm getInst] getBBox]
+    set b [$iterm getBBox]
     lappend xs [$b xMin]
     lappend ys [$b yMin]
   }
@@ -196,6 +196,7 @@ proc restore_detoured_guides {names old before {gcell 7200}} {
   }
   set detoured 0
   set restored 0
+  set boxed 0
   foreach name $names {
     set net [$block findNet $name]
     if {$name eq "" || $net eq "NULL" || [$net isSpecial]} {
@@ -234,9 +235,11 @@ proc restore_detoured_guides {names old before {gcell 7200}} {
     if {$union eq ""} {
       continue
     }
+    # a pin's own shapes, not its cell's box: on a macro the cell's centre
+    # lies hundreds of um from the pin
     set pins {}
     foreach iterm [$net getITerms] {
-      set b [[$iterm getInst] getBBox]
+      set b [$iterm getBBox]
       lappend pins [list [expr {(([$b xMin] + [$b xMax]) / 2) / $gcell * $gcell}] \
                       [expr {(([$b yMin] + [$b yMax]) / 2) / $gcell * $gcell}]]
     }
@@ -262,6 +265,8 @@ proc restore_detoured_guides {names old before {gcell 7200}} {
       }
     }
     if {!$reached} {
+      box_guides $net $pins $gcell $pin_layers
+      incr boxed
       continue
     }
     $net clearGuides
@@ -281,6 +286,47 @@ proc restore_detoured_guides {names old before {gcell 7200}} {
     }
     incr restored
   }
-  puts "detoured guides: $detoured nets, old guides restored on $restored"
-  return $restored
+  puts "detoured guides: $detoured nets, old guides restored on $restored, box guides on $boxed"
+  return [expr {$restored + $boxed}]
+}
+
+# BOX GUIDES
+# A detoured net whose pins no old guide reaches (a buffer that legalization
+# put away from the nets it splits) kept its detoured guides until R21E:
+# there, u_dec_line3/net17599, from hold buffer hold17609 below the band to
+# an SRAM data pin 334 um away in the street, was given guides over
+# 1,735 x 1,440 um and routed in 6,252 um (1.18 pF), which set the stage's
+# worst slack; 242 of the 288 detoured nets were left so. Such a net now
+# gets one box over its pins, widened by five gcells so that a pin on a
+# macro's edge is reached from the street beside it, on Metal2 to Metal5,
+# and its pins' gcells on every layer. The detailed router finds its own
+# path inside the box.
+proc box_guides {net pins gcell pin_layers {margin 5}} {
+  set tech [ord::get_db_tech]
+  set core [[ord::get_db_block] getCoreArea]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lappend xs [lindex $pin 0]
+    lappend ys [lindex $pin 1]
+  }
+  set x0 [expr {max([$core xMin] / $gcell * $gcell, [tcl::mathfunc::min {*}$xs] - $margin * $gcell)}]
+  set y0 [expr {max([$core yMin] / $gcell * $gcell, [tcl::mathfunc::min {*}$ys] - $margin * $gcell)}]
+  set x1 [expr {min([$core xMax], [tcl::mathfunc::max {*}$xs] + ($margin + 1) * $gcell)}]
+  set y1 [expr {min([$core yMax], [tcl::mathfunc::max {*}$ys] + ($margin + 1) * $gcell)}]
+  $net clearGuides
+  foreach name {Metal2 Metal3 Metal4 Metal5} {
+    set layer [$tech findLayer $name]
+    set rect [odb::Rect]
+    $rect init $x0 $y0 $x1 $y1
+    odb::dbGuide_create $net $layer $layer $rect 0
+  }
+  foreach pin $pins {
+    lassign $pin cx cy
+    set rect [odb::Rect]
+    $rect init [expr {$cx - $gcell}] [expr {$cy - $gcell}] [expr {$cx + 2 * $gcell}] [expr {$cy + 2 * $gcell}]
+    foreach layer $pin_layers {
+      odb::dbGuide_create $net $layer $layer $rect 0
+    }
+  }
 }

@@ -119,7 +119,8 @@ cts: place
 
 groute: spares
 	$(STAGE) $(FLOW_BUILD)/5_1_groute.sha256 $(FLOW_BUILD)/5_1_groute.odb \
-	  $(FLOW_BUILD)/4_1_spares.sha256 flow/setup.tcl flow/layer_rc.tcl flow/groute.tcl flow/report.tcl $(SDC_FILES) -- \
+	  $(FLOW_BUILD)/4_1_spares.sha256 flow/setup.tcl flow/layer_rc.tcl flow/groute.tcl flow/macro_advance.tcl flow/report.tcl \
+	  $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_1_groute.log flow/groute.tcl
 

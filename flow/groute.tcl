@@ -32,6 +32,13 @@ global_route -congestion_report_file $build/reports/5_1_groute_congestion.rpt \
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+
+# MACRO CLOCK ADVANCE
+# The macros' delay cells were chosen on placement estimates; on global
+# routes the ones whose clock came late are stepped down
+# (flow/macro_advance.tcl), before any wire is laid in detail.
+source flow/macro_advance.tcl
+retune_macro_delays 1.15 0.55 $build/reports/5_1_groute_macro_clock.txt
 report_stage 5_1_groute
 
 # REPAIR
