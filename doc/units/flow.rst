@@ -567,6 +567,24 @@ arrivals measured again after every round. Sink clustering stays off for the
 branch, because characterization for a second tree in one session fails with
 it (CTS-0065).
 
+The delay cells are chosen on placement estimates, and the global router
+lays some macro clock nets far longer than their Steiner estimate. On R20's
+global routes the four macros behind ``clknet_2_3_0_macro_clock`` (2,714 um
+of guides for a half perimeter of 1,437 um) led the mean register arrival by
+only 0.010 to 0.256 ns at the slow corner and trailed it by 0.441 to
+0.541 ns at the fast one, and R20E's sign-off read 0.291 ns of hold at
+``u_dec_line3``'s SRAM inputs. So the global route stage measures the
+advance again on global-route parasitics (``flow/macro_advance.tcl``) and,
+for each macro short of 1.15 ns slow or 0.55 ns fast, steps its largest
+delay cell down in place (``sd3`` to ``sd2`` to ``sd1`` to ``sg13g2_buf_1``,
+never to a wider cell, so that nothing needs legalization and the guides
+stay valid), one cell per macro per round, up to eight rounds, before any
+wire is laid in detail. A macro that leads by more is left alone. The stage
+writes ``5_1_groute_macro_clock.txt`` (advance per macro before and after,
+and the cells stepped). On R21's global routes, as a probe, 56 cells were
+stepped and every macro then led by 1.91 to 2.01 ns slow and 0.56 to
+0.58 ns fast; before, all 16 were short at the fast corner.
+
 After the tree the SDC is read again with ``::clock_tree_built`` set, so that
 the port budgets count from the mean register arrival. Setup repair
 (``-setup_margin 0.05``, 40 passes) and hold repair (``-hold_margin 0.03``)
@@ -622,8 +640,10 @@ Detailed route and post-route stages
        hold repair, new cells on a macro moved to the nearest row (a
        street's joining its group), legalization with the old cells
        locked, wires removed from the touched nets, incremental global
-       route, old guides back on nets that it routed far round, detailed
-       route (``ECO_ROUTE_ITERATIONS``, 10), before and after summary
+       route, old guides back on nets that it routed far round (or, where
+       no old guide reaches every pin, one box over the pins widened by
+       five gcells on Metal2 to Metal5), detailed route
+       (``ECO_ROUTE_ITERATIONS``, 10), before and after summary
    * - ``antenna``
      - ``flow/antenna.tcl``
      - ``5_4_antenna.odb``
@@ -645,6 +665,19 @@ lifted while it runs and restored afterwards. While the block overflows,
 the global router marks the guides it saves for the diodes as congested and
 the detailed router refuses them (DRT-0352), so the diodes' nets are routed
 inside an incremental global route session that lets congestion through.
+
+The ECO's incremental global route lays the nets that the repair unwired on
+a grid that the other nets' guides already fill, and routes some far round.
+A net whose guides are longer than twice its half perimeter plus 500 um
+gets back the old guides of the nets its pins were on, where those reach
+every pin. On R21E that held for 46 of 288 such nets; the other 242 kept
+their detoured guides, among them ``u_dec_line3/net17599`` from hold buffer
+``hold17609`` below the band to an SRAM data pin 334 um away, laid in
+6,252 um (1.18 pF), which set the stage's worst slack at -4.150 ns. Those
+nets now get one box over their pins widened by five gcells, so that a pin
+on a macro's edge is reached from the street beside it, and the detailed
+router finds its own way inside it. Pins are placed by their own shapes; the
+cell's box, used before, put a macro pin at the macro's corner.
 
 Clock tree and global route results
 -----------------------------------
