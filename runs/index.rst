@@ -383,6 +383,46 @@ global router's total after its congestion iterations.
      - 63 router violations after the ECO
      - 82,924 / not read
      - 3,530 x 2,211
+   * - R22
+     - a2fe7ef
+     - R20's placement, tree and spares; macro clock advance measured again and delay cells stepped down on global routes (3837395, branch r22 with R20's trees); detailed route
+     - -5.782 on global routes; -4.554 routed with no repair
+     - -924.8 on global routes, -755.9 routed
+     - -0.686 / -0.651 on global routes (R20: -1.079 / -1.026), -0.359 / -0.424 routed
+     - 3,396
+     - 4 router violations (Metal2 spacing at edge pins), no short
+     - 82,924 / not read
+     - 3,530 x 2,211
+   * - R22E
+     - a2fe7ef
+     - R22 through the ECO stage (box guides for detoured nets), three antenna rounds, final stage and filled GDS
+     - -2.883 after the ECO, -2.840 after the antenna stage
+     - -445.1 after the ECO, -416.2 after the antenna stage
+     - +0.151 / -0.017 after the ECO, +0.142 / -0.070 after the antenna stage
+     - not run
+     - 90 router violations after the ECO, 276 after the antenna stage; 1 antenna net left
+     - 82,924 / not read
+     - 3,530 x 2,211
+   * - R23
+     - a2fe7ef
+     - R21's placement, tree and spares; macro clock advance measured again and delay cells stepped down on global routes (3837395, the flow of main); detailed route
+     - -4.624 on global routes; -3.860 routed with no repair
+     - -617.0 on global routes, -575.0 routed
+     - -0.098 / -0.248 on global routes (R21: -0.563 / -0.673), -0.007 / -0.211 routed
+     - 8,699
+     - 25 router violations (8 Metal2 spacing at edge pins, 17 Metal5 shorts)
+     - 82,924 / not read
+     - 3,530 x 2,211
+   * - R23E
+     - a2fe7ef
+     - R23 through the ECO stage (box guides for detoured nets), three antenna rounds, final stage and filled GDS
+     - -2.128 after the ECO, -2.383 after the antenna stage
+     - -329.2 after the ECO, -321.2 after the antenna stage
+     - +0.138 / -0.009 after the ECO, +0.139 / -0.087 after the antenna stage
+     - not run
+     - 76 router violations after the ECO, 157 after the antenna stage; 5 antenna nets left
+     - 82,924 / not read
+     - 3,530 x 2,211
 
 P6 differs from P5 only in ``flow/ties.tcl``: a port tied to a constant had
 been moved off the net named after it, so the written netlist drove that
@@ -422,7 +462,9 @@ the global router; R18 tried a routability-driven placement and was
 stopped (``r17_metal3_guides.rst``). R19 fits the wire estimates to R17's
 extraction and gives critical nets precedence in the global router, and
 R20 builds the buffer trees of spread nets by place
-(``r19_wire_estimates.rst``).
+(``r19_wire_estimates.rst``). R22 and R23 measure the macro clock advance
+again on global routes and give detoured ECO nets box guides, on R20's and
+R21's placements (``r22_r23_macro_clock.rst``).
 
 Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 ``p5_setup_repair.rst``, ``p6_signoff_checks.rst``, ``cts7_groute.rst``,
@@ -430,4 +472,5 @@ Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 ``r4_r6_turned_macros.rst``, ``r1_supply_short.rst`` (the trace of R1's
 VDD-to-VSS short), ``r10_route.rst``, ``r10e_eco.rst``, ``r11_low_pairs_raised.rst``,
 ``r13_r14_seeds_and_stacks.rst``, ``r14e_r15_band_order.rst``,
-``r17_metal3_guides.rst``, ``r19_wire_estimates.rst``.
+``r17_metal3_guides.rst``, ``r19_wire_estimates.rst``,
+``r22_r23_macro_clock.rst``.
