@@ -256,3 +256,77 @@ south-edge pins (y below 1.2 um). R23E's worst paths after the stage:
 ``u_dec_hlift`` -2.383 ns (751 endpoints, ``fifo_count[1]`` to
 ``s1_previous[15]``, 38 levels), ``u_dec_unpack`` -1.808 ns,
 ``u_dec_fetch0`` -1.123 ns, ports -0.490 ns (47 ``wr_wdata`` outputs).
+
+Sign-off
+--------
+
+``signoff run signoff/bixbyite_wfs.toml --only layout,decks,timing,logic -j 6``
+on each run's filled GDS and final database, the two side by side. The
+function and project checks were not run. Excerpt of R23E's verdict
+(signoff 1.6d)::
+
+    FAIL  antenna      0 of 1 items passed
+    FAIL  parasitics   0 of 3 items passed
+    OPEN  electrical   9 of 28 items passed
+    OPEN  slack        51 of 60 items passed
+    FAIL  clocks       21 of 24 items passed
+    OPEN  lvs          10 of 11 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  routing      4 of 7 items passed
+    FAIL  drc          3 of 5 items passed
+    SIGNOFF FAIL bixbyite_wfs (not signed off): 14 passed; failed: antenna,
+    drc, parasitics, clocks; open: routing, lvs, slack, electrical
+
+.. list-table:: sign-off figures
+   :header-rows: 1
+
+   * - check
+     - R23E (flow of main)
+     - R20E
+   * - setup, slow corner
+     - -2.383 ns, 825 endpoints (``u_dec_hlift/fifo_count[1]`` to
+       ``s1_previous[15]``)
+     - -2.753 ns, 953 endpoints
+   * - output setup
+     - -0.586 ns on 73 of 303 ports (``wr_wdata``)
+     - -0.183 ns on 7
+   * - hold
+     - -0.087 ns fast on one SRAM input of ``u_dec_line3``
+     - -0.226 ns typical, -0.291 ns fast on six
+   * - ``scan_shift``
+     - setup -0.068 ns on 4 endpoints and recovery -0.014 ns on 6, from
+       ``core_rst_n``
+     - met
+   * - slew / capacitance misses, slow corner
+     - 94 / 81
+     - 150 / 79
+   * - routing check
+     - 16 Metal5 shorts (15 pairs), 6 Metal2 spacing at south-edge pins
+     - one Metal5 short
+   * - LVS
+     - one short (net8822, net8729, net5274 over ``u_dec_coef0``)
+     - one short
+   * - DRC
+     - 5 M2.b at south-edge pins, TM2.c
+     - TM2.c
+   * - antenna
+     - 5 nets (``tie_sg13g2_tiehi_3299_net`` on Metal2, ratio 392.07)
+     - none
+   * - parasitics
+     - ``spare_128_tie0_net`` partial at every corner
+     - pass
+   * - clock-pin slew, typical
+     - 570.23 ps on 5 pins (``clknet_leaf_603_core_clk_regs``)
+     - pass
+   * - static drop
+     - 1.373% VDD, 1.546% VSS
+     - 1.317% VDD, 1.548% VSS
+
+The clock slew comes from R21's placement and tree, not from these
+changes: leaf buffer ``clkbuf_leaf_603_core_clk_regs`` stands at the foot of
+``u_dec_line0``'s street (2,131, 1,416 um) and its four flops 400 um up it;
+the net is laid in 2,374 um for a 402 um half perimeter, already so on R21's and R23's
+routed database before the ECO. The antenna nets are tie-cell nets to
+reset pins, which three rounds did not clear. A spare group's tie net with
+partial parasitics failed sign-off before on R17E and R1; its cause was not
+traced.

@@ -15,64 +15,61 @@ edge.
 ![placed layout](doc/layout_placed.png)
 
 **Status: not signed off.** The turned-macro floorplan (frozen split plan,
-RTL a2fe7ef) does not yet route clean, but its detailed router comes
-closer with each run. The newest runs (`runs/r19_wire_estimates.rst`)
-found two causes upstream of routing. The kit's wire estimates, fitted on
-small designs, put R17's routed database at -1.327 ns where its
-extraction gives -5.432 ns (Metal5 at 0.086 fF/um against 0.210); the
-stages now use values fitted to this block's extraction (R19, 3f4b4fd).
-And the reset and scan enable trees, built by gain-based buffering, which
-groups sinks by required time, crossed the core at random: built by place
-instead (R20, ec8c683), they cut the global route's overflow from 20,610
-(R19) to 3,396, its wire length by 18% and the guides on blocked layers
-over the macros by 85%, and the reset recovery that failed by 6.4 ns on
-R19's global routes passes. R20's detailed router ended at 6 violations
-(R17: 445) in 40 minutes, and routed, with no repair yet, setup is
--4.552 ns with TNS -755 ns (R17: -5.432 and -2,660 ns); hold misses by
-0.43 ns at macro inputs behind a clock net that the global router laid
-long. Through the ECO stage (R20E) setup improved for the first time, to
--2.804 ns with TNS -473 ns, hold to +0.142 / -0.031 ns, slew misses from
-609 to 230, with 14 router violations after it (R17E lost setup, -5.432
-to -8.394 ns). R21 (c7fb5aa), now the flow's state, keeps the trees for
-those control nets only, since for the wide data selects they cost setup:
-it routes to 17 violations with setup -3.628 ns before repair. Before
-these runs, R17 (`runs/r17_metal3_guides.rst`; Metal3 at 70% in the
-global router, 93bc708) had routed to 445 violations with setup -5.432 ns,
-and its ECO stage (R17E, 49cd228) had lost setup (-8.394 ns). The latest
-sign-off is run R20E's (R20E's three antenna rounds, final and GDS
-stages; every layout, deck, timing and logic check;
-`runs/r19_wire_estimates.rst`): one Metal5 short in the routing check and
-in LVS (R17E: 287 and 43), no DRC marker but TM2.c, no antenna net, setup
--2.753 ns, hold -0.291 ns at six SRAM inputs behind the late macro clock,
-150 slew and 79 capacitance misses; clocks, parasitics and the static drop
-(1.317% VDD, 1.548% VSS) pass. Routing, lvs, slack and electrical are
-open, each a row of `signoff/pending`; the function and project checks did
-not run on R20E. R10E's full run
-(`runs/r10e_eco.rst`) ended SIGNOFF OPEN with 22 checks passing. Rows that
-name R1 come from the first floorplan's full sign-off run. The picture is
-R20's placement (`make picture` in R20's folder). Each row
-names its run: R19's and R20's figures were recorded in 7d057fe, 0cefedf and 6fdf12a (the scripts of 3aec2d5 and ec8c683), R20E's in 29c93e5, a8196df and 4e4eb9a (sign-off), R21's in c177e13 (the scripts of c7fb5aa), R17E's sign-off figures in 92e989d (the
-scripts of 49cd228 with R17's stages), R17's in the commit that added its
-record (the scripts of 93bc708, with R16's stages of 74974bd), R14E's,
-R15's, R15E's and R16's in e94851f, 43a4116 and 456a72f (the scripts of
-fcb48bd for R14E, of a37ed68 and 74974bd for R15 and R16), R14's from
-4b35040 on, R10E's in e4090e5 (its stages are those of b2a3a88), R11's in
-81356d7, and older rows in earlier commits.
+RTL a2fe7ef) routes to a few dozen markers but not clean, and setup misses
+by about 2.4 ns. The newest runs, R22 and R23 (`runs/r22_r23_macro_clock.rst`,
+scripts of 3837395), found that the macros' clock came late after routing:
+the tree stage sizes the delay cells before each macro on placement
+estimates, and the global router laid some macro clock nets twice their
+Steiner length, so on R21's global routes all 16 macros trailed the register
+clock at the fast corner instead of leading it by 0.55 ns, and the ECO then
+packed about 400 hold buffers into the streets. The global route stage now
+measures the advance again and steps delay cells down before detailed
+routing; on the same placement hold on global routes went from -0.673 ns
+(TNS -357 ns) to -0.248 ns (TNS -0.7 ns) and the ECO's hold buffers from
+392 to 34. The ECO also gives its detoured nets a box guide. R23 is the
+flow of main (R21's placement and tree). Its sign-off, R23E (layout, decks,
+timing and logic checks; function and project checks not run), reads setup
+-2.383 ns (`u_dec_hlift`, 825 endpoints; R20E: -2.753 ns), output setup
+-0.586 ns on 73 ports, hold -0.087 ns on one SRAM input (R20E: -0.291 ns),
+94 slew and 81 capacitance misses, 16 Metal5 shorts and 6 Metal2 spacing
+markers at south-edge pins in the routing check, one short in LVS, five
+M2.b DRC markers at those pins, five antenna nets on tie nets, one spare tie
+net with partial parasitics and 570 ps of clock slew on five pins of a leaf
+net laid 2,374 um long in a street; static drop 1.373% VDD and 1.546% VSS.
+Every antenna round on R22 and R23 added router violations (R23: 76 after
+the ECO, 157 after three rounds), mostly Metal5 shorts over macros where
+the ECO put a cell below a macro for a pin in its street. R20E (R20's
+placement, every spread net with a tree; `runs/r19_wire_estimates.rst`)
+remains the cleanest layout signed off: one Metal5 short, no DRC marker but
+TM2.c, no antenna net, clocks and parasitics pass, setup -2.753 ns. Every
+failed or open check is a row of `signoff/pending`. The picture is R20's
+placement (`make picture` in R20's folder). Each row names its run: R22's
+and R23's figures, and R23E's and R22E's sign-off, were recorded in b7c3a73
+and the commits after it (the scripts of 3837395; R22 with R20's trees of
+ec8c683), R19's and R20's in 7d057fe, 0cefedf and 6fdf12a (the scripts of
+3aec2d5 and ec8c683), R20E's in 29c93e5, a8196df and 4e4eb9a (sign-off),
+R21's in c177e13 (the scripts of c7fb5aa), R17E's sign-off figures in
+92e989d (the scripts of 49cd228 with R17's stages), R17's in the commit
+that added its record (the scripts of 93bc708, with R16's stages of
+74974bd), R14E's, R15's, R15E's and R16's in e94851f, 43a4116 and 456a72f
+(the scripts of fcb48bd for R14E, of a37ed68 and 74974bd for R15 and R16),
+R14's from 4b35040 on, R10E's in e4090e5 (its stages are those of
+b2a3a88), R11's in 81356d7, and older rows in earlier commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| global route overflow | 0 | 3,396 with the reset and scan enable trees built by place (R20); 20,610 (R19, fitted estimates); 17,652 with the stage's adjustments (R17, Metal3 at 70%); 34,647 (R16) and 34,503 (R15) with Metal3 at 50%; 37,192 (R14); R1: 74,644 | R20, R19, R17, R16, R15, R14 |
-| `core_clk` setup, slow corner | 0 | R20E sign-off: -2.753 ns (953 endpoints); R21: -3.628 ns routed with no repair (TNS -538 ns); R20E: -2.804 ns after the ECO stage (TNS -473 ns; `u_dec_hlift`, 839 endpoints); R20: -4.552 ns routed with no repair (TNS -755 ns; `u_dec_hlift`, 1,022 endpoints), -5.782 ns on global routes with the fitted estimates; R17: -2.718 ns on global routes, -5.432 ns routed with no repair (`u_mbist` read comparison; `u_dec_hlift` -3.913 ns on 1,701 endpoints), -8.394 ns after the ECO stage (R17E, `u_dec_hlift`, 1,739 endpoints); R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes, -5.485 ns routed; R17E sign-off: -8.370 ns (2,022 endpoints; typical -2.985 ns); R14E sign-off: -11.109 ns (2,462 endpoints); R10E: -8.584 ns | R21, R20E, R20, R17, R17E and R16 stages, R17E, R14E and R10E sign-off |
-| hold, slow and fast corners | 0 | R20E sign-off: -0.226 ns typical, -0.291 ns fast on 6 SRAM inputs of `u_dec_line3`; R20E: +0.142 and -0.031 ns (TNS -0.078 ns) after the ECO stage; R20 routed with no repair: -0.367 and -0.430 ns (SRAM inputs); R17E sign-off: met at every corner in every mode; R17E: +0.051 and +0.024 ns after the ECO stage; R17: +0.044 and -0.019 ns routed with no repair; R16: +0.080 and +0.025 ns after the tree; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R20E ECO stage, R20 route, R17E sign-off and ECO stage, R17 route, R16 clock tree, R14E and R10E sign-off |
-| macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | 1.796 ns, 0.570 ns (R15 and R16, with the macro branch's buffers 200 um apart); R14: 1.614 ns, 0.478 ns | R15 and R16 clock tree, R14 |
+| global route overflow | 0 | 3,396 with trees built by place for every spread net (R20, R22); 8,699 with those for reset and scan enable only (R21, R23, the flow of main); 20,610 (R19, fitted estimates); 17,652 with the stage's adjustments (R17, Metal3 at 70%); 34,647 (R16) and 34,503 (R15) with Metal3 at 50%; 37,192 (R14); R1: 74,644 | R20, R22, R21, R23, R19, R17, R16, R15, R14 |
+| `core_clk` setup, slow corner | 0 | R23E sign-off: -2.383 ns (825 endpoints; `u_dec_hlift`); R22E sign-off: -2.840 ns (957 endpoints); R23E: -2.128 ns after the ECO stage (TNS -329 ns), R22E: -2.883 ns (TNS -445 ns); R20E sign-off: -2.753 ns (953 endpoints); R21: -3.628 ns routed with no repair (TNS -538 ns); R20E: -2.804 ns after the ECO stage (TNS -473 ns; `u_dec_hlift`, 839 endpoints); R20: -4.552 ns routed with no repair (TNS -755 ns; `u_dec_hlift`, 1,022 endpoints), -5.782 ns on global routes with the fitted estimates; R17: -2.718 ns on global routes, -5.432 ns routed with no repair (`u_mbist` read comparison; `u_dec_hlift` -3.913 ns on 1,701 endpoints), -8.394 ns after the ECO stage (R17E, `u_dec_hlift`, 1,739 endpoints); R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes, -5.485 ns routed; R17E sign-off: -8.370 ns (2,022 endpoints; typical -2.985 ns); R14E sign-off: -11.109 ns (2,462 endpoints); R10E: -8.584 ns | R23E, R22E, R21, R20E, R20, R17, R17E and R16 stages, R23E, R22E, R20E, R17E, R14E and R10E sign-off |
+| hold, slow and fast corners | 0 | R23E sign-off: -0.087 ns fast on one SRAM input of `u_dec_line3`; R22E sign-off: -0.022 ns typical, -0.070 ns fast (5 endpoints); R23 on global routes: -0.098 and -0.248 ns (R21: -0.563 and -0.673 ns, TNS -357 ns fast), after the macro clock advance was measured again; R20E sign-off: -0.226 ns typical, -0.291 ns fast on 6 SRAM inputs of `u_dec_line3`; R20E: +0.142 and -0.031 ns (TNS -0.078 ns) after the ECO stage; R20 routed with no repair: -0.367 and -0.430 ns (SRAM inputs); R17E sign-off: met at every corner in every mode; R17E: +0.051 and +0.024 ns after the ECO stage; R17: +0.044 and -0.019 ns routed with no repair; R16: +0.080 and +0.025 ns after the tree; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R23E and R22E sign-off, R23 and R21 global route, R20E ECO stage, R20 route, R17E sign-off and ECO stage, R17 route, R16 clock tree, R14E and R10E sign-off |
+| macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | on global routes, after delay cells were stepped down: at least 1.909 ns and 0.558 ns (R23; before: 0.492 and -0.208 ns), 1.849 and 0.642 ns (R22; before: 0.010 and -0.541 ns); after the tree: 1.796 ns, 0.570 ns (R15 and R16, with the macro branch's buffers 200 um apart); R14: 1.614 ns, 0.478 ns | R23 and R22 global route, R15 and R16 clock tree, R14 |
 | street mouths | at most 80% of the adjusted Metal2 and Metal4 tracks | every mouth within; the payload street's south mouth 438 nets against 441 (R15, R16; R14: 468) | `make check-floorplan` on R15 and R16 |
-| router violations, shorts | 0 | R21: 17 (8 Metal2 spacing at edge pins, 9 Metal5 shorts); R20: 6 after 13 iterations (4 Metal2 spacing at edge pins, 2 Metal5 shorts), none with a supply; R17: 445 after 13 iterations (302 Metal5 shorts; 179 over `u_enc_pay0`, 111 over the decoder line macros, 148 in the logic area), none with a supply; R16: 769; R15: 688; R14: 1,917; R10: 4,379; sign-off's routing check on R20E: one Metal5 short; on R17E: 287 shorts, 561 markers, 374 of them under `u_enc_pay0`; R14E: 1,247 shorts, 1,852 markers; R1: 99,759 after 5 iterations | R21, R20, R17, R16, R15, R14 and R10 route stage, R17E and R14E sign-off, R1 |
-| antenna | no violation | none after three antenna rounds (1,254, 53 and 3 nets; 2,115 diodes); R17E: 72 after one round | R20E and R17E sign-off |
-| static drop, five taps a rail | at most 1.6% | 1.317% VDD, 1.548% VSS (R20E); 1.345% and 1.534% (R17E, with the taps of the power stage's report); 1.23% and 1.39% with the one-row SRAM stacks (R14E); R1: 20.0% and 21.3% | R20E sign-off (ir), R17E sign-off (`--only ir`), R14E sign-off (ir) |
-| DRC, LVS | no marker, clean | DRC: none but TM2.c, the chip's (R17E: 43 markers; R1: 10,280); LVS: one short, no supply in it (R17E: 43 shorts, VDD and VSS among them) | R20E and R17E sign-off (drc, lvs) |
+| router violations, shorts | 0 | sign-off's routing check on R23E: 16 Metal5 shorts (15 pairs, over the decoder line and coefficient macros) and 6 Metal2 spacing markers at south-edge pins; R23E's router: 76 after the ECO, 157 after three antenna rounds (R22E: 90 and 276); R23: 25; R21: 17 (8 Metal2 spacing at edge pins, 9 Metal5 shorts); R20: 6 after 13 iterations (4 Metal2 spacing at edge pins, 2 Metal5 shorts), none with a supply; R17: 445 after 13 iterations (302 Metal5 shorts; 179 over `u_enc_pay0`, 111 over the decoder line macros, 148 in the logic area), none with a supply; R16: 769; R15: 688; R14: 1,917; R10: 4,379; sign-off's routing check on R20E: one Metal5 short; on R17E: 287 shorts, 561 markers, 374 of them under `u_enc_pay0`; R14E: 1,247 shorts, 1,852 markers; R1: 99,759 after 5 iterations | R23E, R22E, R23, R21, R20, R17, R16, R15, R14 and R10 route stage, R23E, R20E, R17E and R14E sign-off, R1 |
+| antenna | no violation | R23E: 5 nets after three rounds (tie nets to reset pins, ratio up to 392 against 200); R22E: 1; R20E: none after three antenna rounds (1,254, 53 and 3 nets; 2,115 diodes); R17E: 72 after one round | R23E, R22E, R20E and R17E sign-off |
+| static drop, five taps a rail | at most 1.6% | 1.373% VDD, 1.546% VSS (R23E); 1.317% VDD, 1.548% VSS (R20E); 1.345% and 1.534% (R17E, with the taps of the power stage's report); 1.23% and 1.39% with the one-row SRAM stacks (R14E); R1: 20.0% and 21.3% | R23E and R20E sign-off (ir), R17E sign-off (`--only ir`), R14E sign-off (ir) |
+| DRC, LVS | no marker, clean | R23E: DRC 5 M2.b markers at south-edge pins and TM2.c, LVS one short (three nets over `u_dec_coef0`); R20E: DRC none but TM2.c, the chip's (R17E: 43 markers; R1: 10,280); LVS: one short, no supply in it (R17E: 43 shorts, VDD and VSS among them) | R23E, R20E and R17E sign-off (drc, lvs) |
 | density after fill | every layer and window | every rule passes but TM2.c, which is the chip's (see below) | R17E, R14E and R10E sign-off (drc, the kit's density deck); `make density-check` on R1 |
-| clock-pin slew, typical corner | at most 150 ps | passes (R14E: 214.63 ps on 8 pins) | R20E and R17E sign-off (clocks) |
-| logic checks on the final netlist | pass | equiv, rtl, structure, crossings pass on R20E and R17E; gatesim passed on R14E and did not run since | R20E, R17E and R14E sign-off |
+| clock-pin slew, typical corner | at most 150 ps | R23E: 570.23 ps on 5 pins (a leaf net laid 2,374 um for a 402 um half perimeter in `u_dec_line0`'s street); passes on R20E and R17E (R14E: 214.63 ps on 8 pins) | R23E, R20E and R17E sign-off (clocks) |
+| logic checks on the final netlist | pass | equiv, rtl, structure, crossings pass on R23E, R20E and R17E (equiv, structure and crossings on R22E); gatesim passed on R14E and did not run since | R20E, R17E and R14E sign-off |
 | scan shift and capture, BIST, four-state run | pass | shift: 16 chains, 18,814 flops, no mismatch; capture: 8 patterns, 137,832 chain bits and 2,664 output bits, no mismatch; BIST with a stuck-at and a coupling fault per macro size sets only that macro's bit; four-state run passes (their bad-input cases last ran on R1's netlist) | own checks on R14E's final netlist (R10E: the same results) |
 | decap, spares | at least 5%; about 2% with a group within 150 um | 5.50%; 2,070 spare gates in 230 groups, 1.94%, 285 logic cells without a group within 150 um (R14E; R10E: 5.42%, 1.76%, 96 cells) | own checks on R14E's final database |
 | encoder cycles a precinct | at most 473 (requirements: 320) | 383.5 | bench `test=workload` |
@@ -118,28 +115,38 @@ Closed:
   the netlist, unknown outputs after reset, spare gates, decap, density,
   the GDS stream and the views, each seen to fail on a broken input.
 - The macro clock advance (1.796 ns slow, 0.570 ns fast after the tree on
-  R15 and R16), the street mouth budgets on R15's and R16's placement, and
-  the static drop on the one-row SRAM stacks (R14E, R17E, and R20E at
-  1.317% and 1.548%), and the clock-pin slew (R17E, R20E).
+  R15 and R16; on global routes, after the delay cells are stepped down,
+  at least 1.909 and 0.558 ns on R23), the street mouth budgets on R15's
+  and R16's placement, and the static drop on the one-row SRAM stacks
+  (R14E, R17E, R20E at 1.317% and 1.548%, R23E at 1.373% and 1.546%), and
+  the clock-pin slew (R17E, R20E).
 - On R20E's filled layout (sign-off of the layout, deck, timing and logic
   checks): no antenna net, no DRC marker but the chip's TM2.c, parasitics
   on every net.
 
 Open (each a row of `signoff/pending` unless noted):
 
-- Routing and LVS: one Metal5 short on R20E (`net5245` to
-  `u_enc_line3/net11928` over `u_enc_line3`); the flow's router ended at
-  47 after the antenna rounds, and R21 (the flow's state) routes to 17
-  before its ECO stage.
-- Slack and electrical limits, at R20E's sign-off figures: setup
-  -2.753 ns (`u_dec_hlift`'s 40-level path, the place stage's rebuffer
-  chains among its cells), hold -0.291 ns at six SRAM inputs of
-  `u_dec_line3`, whose clock arrives late behind the macro clock net
-  `clknet_2_3_0_macro_clock` (3,175 um of global-route guides; the
-  critical-net precedence does not cover clock nets), and 150 slew and 79
-  capacitance misses on nets the ECO laid again. On R21E the ECO stage's
-  legalization moved 659 repaired cells more than 50 um, and one such
-  hold buffer drives 1.18 pF into an SRAM input (-4.150 ns).
+- Routing and LVS: on R23E (the flow of main) 16 Metal5 shorts over the
+  decoder line and coefficient macros and 6 Metal2 spacing markers at
+  south-edge pins in the routing check (the same places are 5 M2.b markers
+  in DRC), one short in LVS. The shorts come from ECO cells placed below a
+  macro for a pin in its street, whose nets then cross the macro on
+  Metal5, and every antenna round added router violations (R23: 76 to
+  157). R20E, on R20's placement, had one short.
+- Antennas: five tie nets to reset pins on R23E, one on R22E (none on
+  R20E). Parasitics: one spare tie-low net with partial parasitics on
+  R23E, as on R17E and R1 (cause not traced). Clock-pin slew: five pins at
+  570 ps on R23E, behind a leaf buffer that stands at the foot of a street
+  while its flops sit 400 um up it (R21's placement and tree).
+- Slack and electrical limits, at R23E's sign-off figures: setup -2.383 ns
+  (`u_dec_hlift`, 825 endpoints; `u_dec_unpack` -1.8 ns), output setup
+  -0.586 ns on 73 `wr_wdata` ports, hold -0.087 ns on one SRAM input, small
+  `scan_shift` setup and recovery misses from `core_rst_n` (-0.068 and
+  -0.014 ns), 94 slew and 81 capacitance misses. The macro clock advance,
+  which set R20E's hold misses, is measured again on global routes since
+  3837395. The ECO's legalization still moves some repaired cells far
+  (233 over 50 um on R23E, 659 on R21E; most are hold and wire buffers at
+  SRAM pins pushed to a street's ends).
 - The place stage's setup repair builds chains of single-load buffers
   (62 `rebuffer` cells in series on R15's worst path); the second repair
   pass after legalization recovers most of what legalization costs them,
