@@ -330,3 +330,16 @@ routed database before the ECO. The antenna nets are tie-cell nets to
 reset pins, which three rounds did not clear. A spare group's tie net with
 partial parasitics failed sign-off before on R17E and R1; its cause was not
 traced.
+
+R22E's sign-off ran beside R23E's and was stopped by the kernel's
+out-of-memory killer at 20:11 (a 16 GB ``python3`` process), after its
+power check: two sign-offs of this block at once do not fit in 47 GB. Its
+results up to then: size, placement, structure, equiv, crossings, grid,
+parasitics, corners, macros and power pass; antenna fails (one tie net,
+``tie_sg13g2_tiehi_1647_net`` on Metal2, ratio 211.00); slack: setup
+-2.840 ns (957 endpoints, ``u_dec_hlift/lift_half`` to ``s1_previous[14]``),
+output setup -0.238 ns on 4 ports, hold -0.022 ns typical (one scan input)
+and -0.070 ns fast (5 endpoints, ``u_mbist/bist_address[2]`` to
+``u_dec_line3/bist_address_q[2]``); electrical 76 slew and 57 capacitance
+misses at the slow corner. Its layout and deck checks were run again on
+their own afterwards (below, where they ended in time).

@@ -36,7 +36,9 @@ markers at south-edge pins in the routing check, one short in LVS, five
 M2.b DRC markers at those pins, five antenna nets on tie nets, one spare tie
 net with partial parasitics and 570 ps of clock slew on five pins of a leaf
 net laid 2,374 um long in a street; static drop 1.373% VDD and 1.546% VSS.
-Every antenna round on R22 and R23 added router violations (R23: 76 after
+R22E's sign-off, run beside it, was stopped by the out-of-memory killer
+after its timing checks (setup -2.840 ns, hold -0.070 ns). Every antenna
+round on R22 and R23 added router violations (R23: 76 after
 the ECO, 157 after three rounds), mostly Metal5 shorts over macros where
 the ECO put a cell below a macro for a pin in its street. R20E (R20's
 placement, every spread net with a tree; `runs/r19_wire_estimates.rst`)
