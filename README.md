@@ -19,10 +19,10 @@ RTL a2fe7ef) routes to a few dozen markers but not clean, and setup misses
 by about 2.4 ns. The newest runs, R22 and R23 (`runs/r22_r23_macro_clock.rst`,
 scripts of 3837395), found that the macros' clock came late after routing:
 the tree stage sizes the delay cells before each macro on placement
-estimates, and the global router laid some macro clock nets twice their
-Steiner length, so on R21's global routes all 16 macros trailed the register
-clock at the fast corner instead of leading it by 0.55 ns, and the ECO then
-packed about 400 hold buffers into the streets. The global route stage now
+estimates, and the global router laid some macro clock nets about twice
+their Steiner length, so on R21's global routes all 16 macros fell short of
+their 0.55 ns lead on the register clock at the fast corner (four trailed
+it), and the ECO then packed about 400 hold buffers into the streets. The global route stage now
 measures the advance again and steps delay cells down before detailed
 routing; on the same placement hold on global routes went from -0.673 ns
 (TNS -357 ns) to -0.248 ns (TNS -0.7 ns) and the ECO's hold buffers from
