@@ -342,4 +342,13 @@ output setup -0.238 ns on 4 ports, hold -0.022 ns typical (one scan input)
 and -0.070 ns fast (5 endpoints, ``u_mbist/bist_address[2]`` to
 ``u_dec_line3/bist_address_q[2]``); electrical 76 slew and 57 capacitance
 misses at the slow corner. Its layout and deck checks were run again on
-their own afterwards (below, where they ended in time).
+their own afterwards (``--only layout,decks -j 4``, 45 minutes): routing
+fails on 7 Metal2 spacing markers at south-edge pins, 18 Metal2 shorts in
+one place in ``u_enc_line0``'s street (``u_enc_line0/_045_`` with ``_103_``
+and ``_143_`` at (304.8, 1,801.0) um) and 17 Metal5 shorts over
+``u_dec_line3``'s macro (``dec_coef_read_data[19]`` and others), 20 short
+pairs in all; LVS finds 5 shorts, all among signal nets; DRC 5 M2.b markers
+(four at south-edge pins, one at (304.54, 1,807.74) um) and TM2.c; antenna
+one tie net; ir, grid, macros, power and placement pass. R22E's layout is
+thus no cleaner than R23E's, though R20E, on the same placement, had one
+short: the difference lies in the ECO and antenna stages of 3837395.
