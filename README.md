@@ -134,7 +134,10 @@ Open (each a row of `signoff/pending` unless noted):
   in DRC), one short in LVS. The shorts come from ECO cells placed below a
   macro for a pin in its street, whose nets then cross the macro on
   Metal5, and every antenna round added router violations (R23: 76 to
-  157). R20E, on R20's placement, had one short.
+  157). R20E, on R20's placement, had one short; R22E, on the same
+  placement with the stages of 3837395, has 20 short pairs and 5 LVS
+  shorts, so the new ECO guides (box guides, old guides restored by pin
+  shapes) are suspect; the two were not separated.
 - Antennas: five tie nets to reset pins on R23E, one on R22E (none on
   R20E). Parasitics: one spare tie-low net with partial parasitics on
   R23E, as on R17E and R1 (cause not traced). Clock-pin slew: five pins at
