@@ -352,3 +352,43 @@ pairs in all; LVS finds 5 shorts, all among signal nets; DRC 5 M2.b markers
 one tie net; ir, grid, macros, power and placement pass. R22E's layout is
 thus no cleaner than R23E's, though R20E, on the same placement, had one
 short: the difference lies in the ECO and antenna stages of 3837395.
+
+Probe R22B: the ECO without box guides
+--------------------------------------
+
+To separate the box guides, R22's routed database went through the ECO
+stage again with the ``box_guides`` call taken out (branch r22b; old guides
+still restored by pin shapes), everything else as R22E. Eight threads,
+2,186 s.
+
+.. list-table:: after the ECO stage
+   :header-rows: 1
+
+   * - run
+     - box guides
+     - router violations
+     - setup WNS / TNS (ns)
+     - hold fast WNS (ns)
+     - slew / cap misses
+   * - R22E
+     - 44 nets
+     - 90 (86 Metal5 shorts)
+     - -2.883 / -445.1
+     - -0.017
+     - 93 / 55
+   * - R22B
+     - none (65 of 109 detoured nets restored, 44 left detoured)
+     - 2 (shorts)
+     - -11.587 / -474.9
+     - +0.004
+     - 163 / 76
+
+The box guides cause the ECO's Metal5 shorts: without them the router ends
+at 2 violations (R20E, with the older guide code: 14). But the nets they
+cover stay detoured: R22B's worst path, ``u_dec_line3/read_data[42]`` to
+``group_all_ones[5]`` (9 levels, three endpoints), misses by 11.587 ns,
+and ``u_dec_line2``'s BIST data inputs by 1.029 ns; every other unit's
+worst path is within 0.1 ns of R22E's. A box over the pins lets the router
+cross a macro on Metal5 against its direction; what is wanted is a guide
+that keeps off the macros (through the street and below the band), which
+is not built yet. The antenna stage was not run on R22B.

@@ -136,8 +136,10 @@ Open (each a row of `signoff/pending` unless noted):
   Metal5, and every antenna round added router violations (R23: 76 to
   157). R20E, on R20's placement, had one short; R22E, on the same
   placement with the stages of 3837395, has 20 short pairs and 5 LVS
-  shorts, so the new ECO guides (box guides, old guides restored by pin
-  shapes) are suspect; the two were not separated.
+  shorts. A probe without the ECO's box guides (R22B) ended the ECO at 2
+  router violations instead of 90, but left three endpoints 11.6 ns short
+  behind a detoured net: the box guides cause the Metal5 shorts, and a
+  guide that keeps off the macros is still to be built.
 - Antennas: five tie nets to reset pins on R23E, one on R22E (none on
   R20E). Parasitics: one spare tie-low net with partial parasitics on
   R23E, as on R17E and R1 (cause not traced). Clock-pin slew: five pins at
