@@ -423,6 +423,16 @@ global router's total after its congestion iterations.
      - 76 router violations after the ECO, 157 after the antenna stage; 5 antenna nets left
      - 82,924 / not read
      - 3,530 x 2,211
+   * - R22B
+     - a2fe7ef
+     - probe: R22's routed database through the ECO stage without box guides (branch r22b)
+     - -11.587 after the ECO (a detoured net into ``u_dec_line3``; ``u_dec_hlift`` -2.811)
+     - -474.9 after the ECO
+     - +0.149 / +0.004 after the ECO
+     - not run
+     - 2 router violations after the ECO; antenna stage not run
+     - 82,924 / not read
+     - 3,530 x 2,211
 
 P6 differs from P5 only in ``flow/ties.tcl``: a port tied to a constant had
 been moved off the net named after it, so the written netlist drove that
