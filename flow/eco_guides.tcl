@@ -197,6 +197,7 @@ proc restore_detoured_guides {names old before {gcell 7200}} {
   set detoured 0
   set restored 0
   set boxed 0
+  set box_kinds [dict create cut 0 lowered 0 whole 0]
   foreach name $names {
     set net [$block findNet $name]
     if {$name eq "" || $net eq "NULL" || [$net isSpecial]} {
@@ -265,7 +266,7 @@ proc restore_detoured_guides {names old before {gcell 7200}} {
       }
     }
     if {!$reached} {
-      box_guides $net $pins $gcell $pin_layers
+      dict incr box_kinds [box_guides $net $pins $gcell $pin_layers]
       incr boxed
       continue
     }
@@ -287,6 +288,7 @@ proc restore_detoured_guides {names old before {gcell 7200}} {
     incr restored
   }
   puts "detoured guides: $detoured nets, old guides restored on $restored, box guides on $boxed"
+  puts "box guides: [dict get $box_kinds cut] off the macros, [dict get $box_kinds lowered] taken below the band, [dict get $box_kinds whole] whole boxes over macros"
   return [expr {$restored + $boxed}]
 }
 
@@ -301,25 +303,175 @@ proc restore_detoured_guides {names old before {gcell 7200}} {
 # macro's edge is reached from the street beside it, on Metal2 to Metal5,
 # and its pins' gcells on every layer. The detailed router finds its own
 # path inside the box.
+#
+# The box leaves out every gcell that lies wholly on a macro. Run R23E's
+# sign-off found 16 Metal5 shorts over u_dec_line3 and u_dec_line1, each
+# with a box-guided net (u_dec_line3/net17266, u_dec_line1/net12719) that
+# crossed the macro on Metal5, where the SRAM grid leaves few tracks and the
+# macro's own read-data nets already run; probe R22B, the same ECO without
+# box guides, ended with 2 router violations instead of R22E's 90. Metal1
+# to Metal4 are blocked there anyway. When the pins are not joined inside
+# the box without the macros (two pins on either side of a macro), the box
+# is taken down below the band; if they are still not joined, the whole box
+# stays, and the net is counted.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set b [$inst getBBox]
+      lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Gcells of the box [x0, x1) x [y0, y1) that lie wholly on a macro, as a
+# dict of "i,j" keys.
+proc box_blocked {x0 y0 x1 y1 gcell macros} {
+  set blocked {}
+  foreach m $macros {
+    lassign $m mx0 my0 mx1 my1
+    set i0 [expr {max(0, int(ceil(($mx0 - $x0) / double($gcell))))}]
+    set i1 [expr {min(($x1 - $x0) / $gcell, ($mx1 - $x0) / $gcell)}]
+    set j0 [expr {max(0, int(ceil(($my0 - $y0) / double($gcell))))}]
+    set j1 [expr {min(($y1 - $y0) / $gcell, ($my1 - $y0) / $gcell)}]
+    for {set i $i0} {$i < $i1} {incr i} {
+      for {set j $j0} {$j < $j1} {incr j} {
+        dict set blocked "$i,$j" 1
+      }
+    }
+  }
+  return $blocked
+}
+
+# Whether every pin's gcell is joined to the first one through gcells of
+# the box that are not blocked; a pin's own gcell and its neighbours count
+# as open, as its guides there are on every layer.
+proc box_joined {x0 y0 x1 y1 gcell blocked pins} {
+  set nx [expr {($x1 - $x0) / $gcell}]
+  set ny [expr {($y1 - $y0) / $gcell}]
+  set open {}
+  set targets {}
+  foreach pin $pins {
+    lassign $pin cx cy
+    set pi [expr {($cx - $x0) / $gcell}]
+    set pj [expr {($cy - $y0) / $gcell}]
+    lappend targets "$pi,$pj"
+    for {set i [expr {$pi - 1}]} {$i <= $pi + 1} {incr i} {
+      for {set j [expr {$pj - 1}]} {$j <= $pj + 1} {incr j} {
+        dict set open "$i,$j" 1
+      }
+    }
+  }
+  set start [lindex $targets 0]
+  set seen [dict create $start 1]
+  set queue [list $start]
+  while {[llength $queue]} {
+    set queue [lassign $queue cell]
+    lassign [split $cell ,] i j
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set a [expr {$i + $di}]
+      set b [expr {$j + $dj}]
+      if {$a < 0 || $b < 0 || $a >= $nx || $b >= $ny || [dict exists $seen "$a,$b"]} {
+        continue
+      }
+      if {[dict exists $blocked "$a,$b"] && ![dict exists $open "$a,$b"]} {
+        continue
+      }
+      dict set seen "$a,$b" 1
+      lappend queue "$a,$b"
+    }
+  }
+  foreach target $targets {
+    if {![dict exists $seen $target]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The open gcells of the box as rectangles: runs along each gcell row,
+# rows with the same runs merged.
+proc box_rects {x0 y0 x1 y1 gcell blocked} {
+  set nx [expr {($x1 - $x0) / $gcell}]
+  set ny [expr {($y1 - $y0) / $gcell}]
+  set rects {}
+  set previous ""
+  set first 0
+  for {set j 0} {$j <= $ny} {incr j} {
+    set runs {}
+    if {$j < $ny} {
+      set start -1
+      for {set i 0} {$i <= $nx} {incr i} {
+        set free [expr {$i < $nx && ![dict exists $blocked "$i,$j"]}]
+        if {$free && $start < 0} {
+          set start $i
+        } elseif {!$free && $start >= 0} {
+          lappend runs [list $start $i]
+          set start -1
+        }
+      }
+    }
+    if {$j == $ny || $runs ne $previous} {
+      foreach run $previous {
+        lassign $run a b
+        lappend rects [list [expr {$x0 + $a * $gcell}] [expr {$y0 + $first * $gcell}] \
+                         [expr {min($x1, $x0 + $b * $gcell)}] [expr {min($y1, $y0 + $j * $gcell)}]]
+      }
+      set previous $runs
+      set first $j
+    }
+  }
+  return $rects
+}
+
 proc box_guides {net pins gcell pin_layers {margin 5}} {
   set tech [ord::get_db_tech]
   set core [[ord::get_db_block] getCoreArea]
+  set macros [macro_boxes]
   set xs {}
   set ys {}
   foreach pin $pins {
     lappend xs [lindex $pin 0]
     lappend ys [lindex $pin 1]
   }
-  set x0 [expr {max([$core xMin] / $gcell * $gcell, [tcl::mathfunc::min {*}$xs] - $margin * $gcell)}]
-  set y0 [expr {max([$core yMin] / $gcell * $gcell, [tcl::mathfunc::min {*}$ys] - $margin * $gcell)}]
+  set cx0 [expr {[$core xMin] / $gcell * $gcell}]
+  set cy0 [expr {[$core yMin] / $gcell * $gcell}]
+  set x0 [expr {max($cx0, [tcl::mathfunc::min {*}$xs] - $margin * $gcell)}]
+  set y0 [expr {max($cy0, [tcl::mathfunc::min {*}$ys] - $margin * $gcell)}]
   set x1 [expr {min([$core xMax], [tcl::mathfunc::max {*}$xs] + ($margin + 1) * $gcell)}]
   set y1 [expr {min([$core yMax], [tcl::mathfunc::max {*}$ys] + ($margin + 1) * $gcell)}]
+  set x1 [expr {$x0 + ($x1 - $x0) / $gcell * $gcell}]
+  set y1 [expr {$y0 + ($y1 - $y0) / $gcell * $gcell}]
+  set blocked [box_blocked $x0 $y0 $x1 $y1 $gcell $macros]
+  set kind cut
+  if {![box_joined $x0 $y0 $x1 $y1 $gcell $blocked $pins]} {
+    # below the band: under the lowest macro foot in the box's columns
+    set foot $y0
+    foreach m $macros {
+      lassign $m mx0 my0 mx1 my1
+      if {$mx1 > $x0 && $mx0 < $x1 && $my1 > $y0 && $my0 < $y1} {
+        set foot [expr {min($foot, $my0)}]
+      }
+    }
+    set y0 [expr {max($cy0, ($foot / $gcell - $margin) * $gcell)}]
+    set y0 [expr {$y1 - ($y1 - $y0) / $gcell * $gcell}]
+    set blocked [box_blocked $x0 $y0 $x1 $y1 $gcell $macros]
+    set kind lowered
+    if {![box_joined $x0 $y0 $x1 $y1 $gcell $blocked $pins]} {
+      set blocked {}
+      set kind whole
+    }
+  }
   $net clearGuides
+  set rects [box_rects $x0 $y0 $x1 $y1 $gcell $blocked]
   foreach name {Metal2 Metal3 Metal4 Metal5} {
     set layer [$tech findLayer $name]
-    set rect [odb::Rect]
-    $rect init $x0 $y0 $x1 $y1
-    odb::dbGuide_create $net $layer $layer $rect 0
+    foreach r $rects {
+      set rect [odb::Rect]
+      $rect init {*}$r
+      odb::dbGuide_create $net $layer $layer $rect 0
+    }
   }
   foreach pin $pins {
     lassign $pin cx cy
@@ -329,4 +481,5 @@ proc box_guides {net pins gcell pin_layers {margin 5}} {
       odb::dbGuide_create $net $layer $layer $rect 0
     }
   }
+  return $kind
 }
