@@ -179,18 +179,25 @@ foreach street $streets {
 puts "wrapper cells seeded: [array size seeded] by their pins and neighbours, [llength $unseeded] at the clock pin"
 
 # GLOBAL PLACEMENT
-# Not timing driven: with scan flops present that mode fails on IHP. The
-# placer diverges (GPL-0304) with the streets as regions, so the streets are
-# blocked while it runs and become exclusive regions only afterwards, for
-# the legalizer. The target density is 0.50: at 0.60, run R5 packed the
-# logic against the band and the low pairs and left the south-west empty.
+# Timing driven. On the netlist and floorplan of R21, run R26 placed with
+# -timing_driven (the placer runs repair_design twice on its way, keeps its
+# buffers, and weights the nets of the worst paths): setup on placement
+# parasitics was +0.186 ns against R21's -1.581 ns after this stage, -0.004
+# against -1.731 ns after the tree, and on global routes -4.767 ns (TNS -109)
+# against R23's -4.624 ns (TNS -617), with overflow 2,121 against 8,699.
+# The mode was left out up to R25 because it had failed here with scan flops
+# present; with OpenROAD 26Q2 it ran without error. The placer diverges
+# (GPL-0304) with the streets as regions, so the streets are blocked while
+# it runs and become exclusive regions only afterwards, for the legalizer.
+# The target density is 0.50: at 0.60, run R5 packed the logic against the
+# band and the low pairs and left the south-west empty.
 set blockages {}
 foreach street $streets {
   lassign $street name box members
   lappend blockages [odb::dbBlockage_create $block {*}$box]
 }
 
-global_placement -density 0.50
+global_placement -density 0.50 -timing_driven
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
@@ -229,7 +236,9 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 buffer_ports
 # Reset and scan enable nets spread over the core get trees built by place
-# first (flow/broadcast.tcl).
+# first (flow/broadcast.tcl). After the timing-driven placement, which has
+# buffered the wide nets already, only the core reset was left to rebuild on
+# R26 (one net, 1,259 buffers); R20's wider rule gave the same placement.
 source flow/broadcast.tcl
 build_broadcast_trees
 # Gain-based buffering builds the other wide nets (enables, selects) as
