@@ -6,8 +6,9 @@
 # settings and part of the stages' keys.
 ECO_ROUTE_ITERATIONS ?= 10
 ECO_ANTENNA_ROUNDS ?= 3
+ECO_CLEANUP_ITERATIONS ?= 30
 
-.PHONY: antenna
+.PHONY: antenna cleanup
 
 eco: route
 	$(STAGE) $(FLOW_BUILD)/5_3_eco_extract.sha256 $(FLOW_BUILD)/5_3_eco_before_slow.spef \
@@ -27,6 +28,13 @@ antenna: eco
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_4_antenna.log flow/antenna.tcl
 
+cleanup: antenna
+	$(STAGE) $(FLOW_BUILD)/5_5_cleanup.sha256 $(FLOW_BUILD)/5_5_cleanup.odb \
+	  $(FLOW_BUILD)/5_4_antenna.sha256 flow/setup.tcl flow/layer_rc.tcl flow/cleanup.tcl flow/extract.tcl flow/report.tcl $(SDC_FILES) -- \
+	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
+	  ECO_CLEANUP_ITERATIONS=$(ECO_CLEANUP_ITERATIONS) \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_5_cleanup.log flow/cleanup.tcl
+
 # FINAL STAGE AND GDS
 .PHONY: final gds density-check density-check-bad stream-check-bad
 
@@ -38,10 +46,10 @@ STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.
               $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 STREAM_TECH := $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map
 
-final: antenna
+final: cleanup
 	$(STAGE) $(FLOW_BUILD)/6_final.sha256 $(FLOW_BUILD)/6_final.v \
-	  $(FLOW_BUILD)/5_4_antenna.sha256 flow/setup.tcl flow/layer_rc.tcl flow/final.tcl $(SDC_FILES) -- \
-	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" ROUTED_STAGE=5_4_antenna \
+	  $(FLOW_BUILD)/5_5_cleanup.sha256 flow/setup.tcl flow/layer_rc.tcl flow/final.tcl $(SDC_FILES) -- \
+	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" ROUTED_STAGE=5_5_cleanup \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
 
 # stream(DEF, LEF files, GDS files, output)
