@@ -3,12 +3,12 @@ Implementation flow
 
 The block is synthesized by OpenROAD-flow-scripts and then taken through our
 own OpenROAD stages: floorplan, scan flops, power grid, placement, clock tree,
-spare gates, global route, detailed route, post-route ECO, antenna repair and
-the final stage. Each
+spare gates, global route, detailed route, post-route ECO, antenna repair,
+router cleanup and the final stage. Each
 stage starts from the database of the stage before it and writes its own
 under ``build/bixbyite_wfs/``. The make targets are ``synth``,
 ``floorplan``, ``scan``, ``power``, ``place``, ``cts``, ``spares``,
-``groute``, ``route``, ``eco``, ``antenna``, ``final`` and ``gds``, each
+``groute``, ``route``, ``eco``, ``antenna``, ``cleanup``, ``final`` and ``gds``, each
 depending on the one before.
 
 .. list-table::
@@ -350,8 +350,12 @@ placement every wrapper cell is set beside the macro pin that it serves,
 10 um into the street, and cells with no macro pin of their own (the BIST
 read reductions, the guard) at the mean of their seeded neighbours. They are
 held there while global placement runs with the streets blocked, at a target
-density of 0.50 and not timing driven, since that mode fails here with scan
-flops present. The streets then become exclusive regions, cut in to whole
+density of 0.50 and timing driven. In that mode the placer runs
+``repair_design`` twice on its way and keeps its buffers, and weights the
+nets of the worst paths; on R21's netlist (run R26) the placed setup slack
+was +0.186 ns against -1.581 ns without it, and global route overflowed by
+2,121 against 8,699 (R23). Up to R25 the mode was left out, as it had
+failed here once with scan flops present; it ran without error on R26. The streets then become exclusive regions, cut in to whole
 sites and rows, for the legalizer, and every cell that a later step adds
 inside a street joins its group. Left free in a first pass, the placer pulled
 most wrapper cells out of the streets toward the logic they feed, and the
@@ -368,7 +372,9 @@ the chain nets and detailed placement. Before the repair,
 spread over 1,000 um or more, which are the core reset and the scan enable:
 the sinks are cut across the wider side of their box until each group has
 at most 16, a ``sg13g2_buf_8`` at each group's centre drives it, and the
-buffers are grouped the same way up to the net's driver. Gain-based
+buffers are grouped the same way up to the net's driver. After the
+timing-driven placement only the core reset is left to rebuild (R26: one
+net, 1,259 buffers), under R20's wider rule as well. Gain-based
 buffering, which groups sinks by required time, had given one reset buffer
 registers 1.9 mm apart (run R19). Built for every spread net (run R20),
 such trees cost the wide data selects the slack that gain buffering uses. ``repair_design`` runs with gain-based
@@ -642,7 +648,8 @@ Detailed route and post-route stages
        locked, wires removed from the touched nets, incremental global
        route, old guides back on nets that it routed far round (or, where
        no old guide reaches every pin, one box over the pins widened by
-       five gcells on Metal2 to Metal5), detailed route
+       five gcells on Metal2 to Metal5, less the gcells wholly on a
+       macro), detailed route
        (``ECO_ROUTE_ITERATIONS``, 10), before and after summary
    * - ``antenna``
      - ``flow/antenna.tcl``
@@ -650,6 +657,12 @@ Detailed route and post-route stages
      - diode repair and detailed route for ``ECO_ANTENNA_ROUNDS`` (3) rounds,
        the street regions lifted while diodes are placed, extraction and
        timing
+   * - ``cleanup``
+     - ``flow/cleanup.tcl``
+     - ``5_5_cleanup.odb``
+     - where the router's own check finds violations, detailed route again
+       for ``ECO_CLEANUP_ITERATIONS`` (30) iterations, which the ten of the
+       ECO and antenna stages never reach; extraction and timing
    * - ``final``, ``gds``
      - ``flow/final.tcl``, ``stream.py``, ``fill.py``
      - ``6_final.odb``, ``6_final.gds``
@@ -677,7 +690,22 @@ their detoured guides, among them ``u_dec_line3/net17599`` from hold buffer
 nets now get one box over their pins widened by five gcells, so that a pin
 on a macro's edge is reached from the street beside it, and the detailed
 router finds its own way inside it. Pins are placed by their own shapes; the
-cell's box, used before, put a macro pin at the macro's corner.
+cell's box, used before, put a macro pin at the macro's corner. The box
+leaves out every gcell that lies wholly on a macro: with it whole, R22E and
+R23E routed such nets across a macro on Metal5, where the SRAM grid leaves
+few tracks and the macros' read-data nets already run, and ended with 90 and
+76 router violations, most of them Metal5 shorts over ``u_dec_line3`` and
+``u_dec_line1``; with the macros left out the same ECO ended with 2 (R25)
+and 53 (R24). Where the pins are not joined without the macros (pins on
+either side of one), the box is taken down below the band.
+
+The ECO and antenna stages stop the router after ten iterations so that a
+layout that does not converge still ends with a database whose violations
+can be read; the router's later iterations, which rip up more, are never
+reached there. The cleanup stage routes again for up to 30 iterations where
+violations remain: on R23E's antenna database (own probe) 157 violations
+became 4 in 25 minutes, the four being the Metal5 shorts of one box-guided
+net across ``u_dec_line3``.
 
 Clock tree and global route results
 -----------------------------------
