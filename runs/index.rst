@@ -433,6 +433,46 @@ global router's total after its congestion iterations.
      - 2 router violations after the ECO; antenna stage not run
      - 82,924 / not read
      - 3,530 x 2,211
+   * - R24E
+     - a2fe7ef
+     - R23's routed database through the ECO stage with box guides off the macros (adf1ab5)
+     - -2.120 after the ECO
+     - -332.2 after the ECO
+     - +0.134 / +0.019 after the ECO
+     - not run
+     - 53 router violations after the ECO (R23E: 76); antenna stage not run
+     - 82,924 / not read
+     - 3,530 x 2,211
+   * - R25E
+     - a2fe7ef
+     - R22's routed database through the ECO stage with box guides off the macros (adf1ab5, branch r25 with R20's trees), three antenna rounds, cleanup stage, final stage and filled GDS
+     - -2.848 after the ECO
+     - -432.8 after the ECO
+     - +0.151 / -0.015 after the ECO
+     - not run
+     - 2 router violations after the ECO (R22E: 90)
+     - 82,924 / not read
+     - 3,530 x 2,211
+   * - R26
+     - a2fe7ef
+     - R21's synthesis, floorplan and grid; timing-driven global placement (1db4d51, the flow of main), tree, spares, global and detailed route
+     - +0.186 placed, -0.004 after the tree, -4.767 on global routes (``bist_background_q`` to ``A_BIST_DIN`` of ``u_dec_line1``), -3.555 routed with no repair
+     - 0 placed, -0.004 after the tree, -109.0 on global routes, -57.7 routed
+     - -0.506 placed (not repaired), +0.154 / +0.028 after the tree, -0.531 / -0.527 on global routes, -0.343 / -0.400 routed
+     - 2,121
+     - 67 router violations (60 Metal5 shorts, 7 Metal2 spacing)
+     - 82,924 / not read
+     - 3,530 x 2,211
+   * - R26E
+     - a2fe7ef
+     - R26's routed database through the ECO stage
+     - -0.785 after the ECO (``u_dec_line1`` ``A_BIST_DIN``; no failing endpoint in ``u_dec_hlift`` or ``u_dec_unpack``)
+     - -8.4 after the ECO
+     - +0.164 / +0.011 after the ECO
+     - not run
+     - 69 router violations after the ECO (Metal5 shorts at the foot of the decoder macros)
+     - 82,924 / not read
+     - 3,530 x 2,211
 
 P6 differs from P5 only in ``flow/ties.tcl``: a port tied to a constant had
 been moved off the net named after it, so the written netlist drove that
@@ -474,7 +514,10 @@ extraction and gives critical nets precedence in the global router, and
 R20 builds the buffer trees of spread nets by place
 (``r19_wire_estimates.rst``). R22 and R23 measure the macro clock advance
 again on global routes and give detoured ECO nets box guides, on R20's and
-R21's placements (``r22_r23_macro_clock.rst``).
+R21's placements (``r22_r23_macro_clock.rst``). R24 and R25 take the
+ECO box guides off the macros on R23's and R22's routed databases, R25 adds
+the router cleanup stage, and R26 places R21's netlist timing driven
+(``r24_r26_guides_placement.rst``).
 
 Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 ``p5_setup_repair.rst``, ``p6_signoff_checks.rst``, ``cts7_groute.rst``,
@@ -483,4 +526,4 @@ Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 VDD-to-VSS short), ``r10_route.rst``, ``r10e_eco.rst``, ``r11_low_pairs_raised.rst``,
 ``r13_r14_seeds_and_stacks.rst``, ``r14e_r15_band_order.rst``,
 ``r17_metal3_guides.rst``, ``r19_wire_estimates.rst``,
-``r22_r23_macro_clock.rst``.
+``r22_r23_macro_clock.rst``, ``r24_r26_guides_placement.rst``.

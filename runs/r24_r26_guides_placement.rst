@@ -1,0 +1,188 @@
+Runs R24 to R26: box guides off the macros, router cleanup, timing-driven placement
+==================================================================================
+
+Three runs on the scripts of adf1ab5 and the commits after it, eight threads
+a stage.
+
+- **R24** starts at R23's ECO stage (R21's placement and tree, the flow of
+  main up to 0c3e266; stages up to ``5_3_eco_extract`` reused, built by the
+  same scripts) with the box guides of adf1ab5. It stopped after the ECO
+  stage.
+- **R25** starts at R22's ECO stage (R20's placement with R20's trees for
+  every spread net, ``flow/broadcast.tcl`` and ``flow/place.tcl`` of
+  ec8c683, on branch r25) with the same box guides, then the antenna stage,
+  the cleanup stage of c3c1e2e, final and GDS.
+- **R26** starts at placement, on R21's synthesis, floorplan, scan and grid
+  (stages up to ``2_power`` reused), with timing-driven global placement
+  (1db4d51), and runs the flow of main from there (branch r26).
+
+R24 and R25 ran side by side, then R25's antenna stage beside R26's
+placement; a second placement with R20's tree rule (R27, branch r27) came
+out byte-identical to R26's and was stopped after placement.
+
+Box guides off the macros (R24, R25)
+------------------------------------
+
+**Cause.** Probe R22B (R22's ECO without box guides) ended with 2 router
+violations instead of R22E's 90, but one detoured net left -11.587 ns. The
+box guide of 3837395 covers the pins' box widened by five gcells on Metal2
+to Metal5, macros included. Metal1 to Metal4 are blocked over a macro, so the
+router took such nets across the macros on Metal5, against its direction,
+where the SRAM grid leaves few tracks and the macros' own read-data nets
+already run: R23E's sign-off listed 16 Metal5 shorts over ``u_dec_line3`` and
+``u_dec_line1``, each with a box-guided net (``u_dec_line3/net17266``,
+``u_dec_line1/net12719``).
+
+**Fix (adf1ab5).** The box leaves out every gcell that lies wholly on a
+macro; the pins' own gcells keep their guides on every layer. Where the pins
+are not joined inside the box without the macros (pins on either side of a
+macro), the box is taken down below the band; if they still are not
+joined, the whole box stays and is counted (none was, in either run).
+
+.. list-table:: after the ECO stage (``5_3_eco_summary.txt``); R22E and R23E as recorded with the whole boxes
+   :header-rows: 1
+
+   * - run
+     - box guides: off the macros / lowered / whole
+     - router violations
+     - setup WNS / TNS (ns)
+     - hold fast WNS (ns)
+     - slew / cap misses
+     - time
+   * - R22E
+     - - / - / 44
+     - 90 (86 Metal5 shorts)
+     - -2.883 / -445.1
+     - -0.017
+     - 93 / 55
+     -
+   * - R25E
+     - 42 / 2 / 0
+     - 2 (Metal5 shorts)
+     - -2.848 / -432.8
+     - -0.015
+     - 94 / 54
+     - 2,329 s
+   * - R23E
+     - - / - / 17
+     - 76 (68 Metal5 shorts)
+     - -2.128 / -329.2
+     - -0.009
+     - 110 / 86
+     -
+   * - R24E
+     - 16 / 1 / 0
+     - 53 (45 Metal5 shorts, 8 Metal2 spacing)
+     - -2.120 / -332.2
+     - +0.019
+     - 110 / 86
+     - 3,004 s
+
+Repair and legalization are unchanged, so the cells added (956 on R23E and
+R24E, 1,046 on R22E and R25E) and the detoured nets are the same; only the
+guides of the boxed nets and the routes differ. R24E's 45 Metal5 shorts are
+no longer the boxed nets': 16 lie over ``u_dec_line3`` and ``u_dec_line1``
+at the band's foot (y 1,432 to 1,467 um) among restored and unboxed nets,
+and 29 lie over the AXI logic in the south-east (x 2,600 to 3,430 um, y 160
+to 280 um), where R21's placement overflows most.
+
+Router cleanup (probe, then R25)
+--------------------------------
+
+The ECO and antenna stages stop the router after ten iterations. A probe
+routed R23E's antenna database again for 30 iterations (four threads, 25
+minutes): 157 violations became 22 after the first iteration, 5 after the
+ninth and 4 after the thirtieth. The last four are the Metal5 shorts of the
+box-guided ``u_dec_line3/net17266`` across ``u_dec_line3``, which adf1ab5
+removes. Antenna nets stayed at 5. That probe became the cleanup stage
+(c3c1e2e).
+
+Timing-driven placement (R26)
+-----------------------------
+
+**Cause.** R23E's worst path (``u_dec_hlift``, ``fifo_count[1]`` to
+``s1_previous[15]``, 38 levels, -2.145 ns in an own replay with ideal
+clocks) spends about 4 ns in five single-drive gates (``nand3b_1``,
+``o21ai_1``, ``nand2_2``, ``nand3_1``, ``nand2_2``) each driving 0.07 to
+0.25 pF: two-pin nets of 283 to 518 um half perimeter, one of them routed
+1,069 um. ``u_dec_unpack``'s worst path has a ``nand3_1`` driving 0.221 pF
+(438 um half perimeter, 993 um routed) for 2.29 ns. The issue logic of the
+lifting unit was spread over the unit's whole area, since the placement
+weighed every net alike; at placement ``u_dec_hlift`` was already -1.581 ns
+(58 levels).
+
+**Fix (1db4d51).** ``global_placement -timing_driven``. The placer ran
+``repair_design`` twice on its way (10,772 and then 1,699 buffers, kept) and
+weighted the nets of the worst paths. It did not fail with scan flops
+present, which was the reason it had been left out.
+
+.. list-table:: slow-corner setup WNS / TNS (ns) by stage
+   :header-rows: 1
+
+   * - stage
+     - R21 / R23 (not timing driven)
+     - R26 (timing driven)
+   * - after global placement, before repair
+     - -281.993
+     - -3.109 / -582.0
+   * - ``3_place``
+     - -1.581 / -181.0
+     - +0.186 / 0
+   * - ``4_cts``
+     - -1.731 / -279.2
+     - -0.004 / -0.004
+   * - ``5_1_groute``
+     - -4.624 / -617.0
+     - -4.767 / -109.0
+   * - ``5_2_route``
+     - -3.860 / -575.0
+     - -3.555 / -57.7
+   * - ``5_3_eco``
+     - -2.128 / -329.2
+     - -0.785 / -8.4
+
+.. list-table:: global route
+   :header-rows: 1
+
+   * - run
+     - overflow Metal2 / Metal3 / Metal4 / Metal5
+     - total
+     - wirelength
+   * - R22 (R20's placement)
+     - 130 / 1,284 / 387 / 1,595
+     - 3,396
+     - 16.63 m
+   * - R23 (R21's placement)
+     - 565 / 3,436 / 1,611 / 3,087
+     - 8,699
+     - 17.24 m
+   * - R26
+     - 387 / 94 / 1,231 / 409
+     - 2,121
+     - 14.32 m
+
+R26's stages: place 861 s, tree 465 s, spares 43 s, global route 841 s,
+detailed route 2,975 s (12 iterations, 67 violations: 60 Metal5 shorts and
+7 Metal2 spacing markers, 6 of them at south-edge pins), ECO extraction
+88 s, ECO 1,605 s.
+
+After the ECO stage (R26E): setup -0.785 ns (TNS -8.363 ns), hold met at
+both corners (+0.164 slow, +0.011 ns fast; 94 hold buffers), 102 slew and
+64 capacitance misses, 69 router violations (all Metal5 shorts, at the
+foot of the decoder line and coefficient macros, y 1,440 to 1,520 um), 554
+cells added, 23 moved more than 50 um by legalization (R23E: 233), 33
+detoured nets (30 given old guides back, 3 boxes off the macros). The
+failing endpoints by unit:
+
+- ``u_dec_line1`` -0.785 ns and ``u_dec_line0`` -0.231 ns, 8 endpoints each:
+  ``bist_background_q`` to the SRAM's ``A_BIST_DIN``. The placer's own
+  ``repair_design`` buffered this 64-sink net as a chain of 14 buffers along
+  the 784 um macro edge (6.8 ns from the register to the pin on placement
+  parasitics, own replay on ``5_1_groute.odb``; -4.767 ns on global routes),
+  and the broadcast trees, which come later, no longer see a wide net
+  there. The ECO's setup repair took it to -0.785 ns.
+- ``u_enc_pay0`` -0.180 ns (SRAM read data to ``group_all_ones[6]``, 6
+  levels), ``u_dec_axi_read`` -0.071 ns (``rd_rvalid`` port to
+  ``read_outstanding``).
+
+``u_dec_hlift`` and ``u_dec_unpack`` have no failing endpoint after the ECO.
