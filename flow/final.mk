@@ -132,3 +132,10 @@ eco-names: final
 	  $(FLOW_BUILD)/6_final.sha256 flow/setup.tcl flow/layer_rc.tcl flow/eco_names.tcl -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/6_1_names.log flow/eco_names.tcl
+
+# ROUTED LAYOUT PICTURE
+# The streamed GDS before fill, in the kit's layer colours, for the README.
+.PHONY: picture-routed
+picture-routed: gds
+	klayout -zz -r flow/picture_gds.py -rd gds=$(FLOW_BUILD)/6_final_streamed.gds \
+	  -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=doc/layout_routed.png -rd width=800

@@ -12,66 +12,74 @@ register port on its own 25 MHz clock sets budget, window, base addresses and
 memory BIST. The block holds 16 SRAM macros and has every pin on the south
 edge.
 
-![placed layout](doc/layout_placed.png)
+![routed layout, R25E](doc/layout_routed.png)
+
+The picture is R25E's streamed GDS before fill (`make picture-routed` in
+R25's folder): the macro band along the north edge, the low pairs in the
+south-east, the TopMetal1 grid over everything.
 
 **Status: not signed off.** The turned-macro floorplan (frozen split plan,
-RTL a2fe7ef) routes to a few dozen markers but not clean, and setup misses
-by about 2.4 ns. The newest runs, R22 and R23 (`runs/r22_r23_macro_clock.rst`,
-scripts of 3837395), found that the macros' clock came late after routing:
-the tree stage sizes the delay cells before each macro on placement
-estimates, and the global router laid some macro clock nets about twice
-their Steiner length, so on R21's global routes all 16 macros fell short of
-their 0.55 ns lead on the register clock at the fast corner (four trailed
-it), and the ECO then packed about 400 hold buffers into the streets. The global route stage now
-measures the advance again and steps delay cells down before detailed
-routing; on the same placement hold on global routes went from -0.673 ns
-(TNS -357 ns) to -0.248 ns (TNS -0.7 ns) and the ECO's hold buffers from
-392 to 34. The ECO also gives its detoured nets a box guide. R23 is the
-flow of main (R21's placement and tree). Its sign-off, R23E (layout, decks,
-timing and logic checks; function and project checks not run), reads setup
--2.383 ns (`u_dec_hlift`, 825 endpoints; R20E: -2.753 ns), output setup
--0.586 ns on 73 ports, hold -0.087 ns on one SRAM input (R20E: -0.291 ns),
-94 slew and 81 capacitance misses, 16 Metal5 shorts and 6 Metal2 spacing
-markers at south-edge pins in the routing check, one short in LVS, five
-M2.b DRC markers at those pins, five antenna nets on tie nets, one spare tie
-net with partial parasitics and 570 ps of clock slew on five pins of a leaf
-net laid 2,374 um long in a street; static drop 1.373% VDD and 1.546% VSS.
-R22E's sign-off, run beside it, was stopped by the out-of-memory killer
-after its timing checks (setup -2.840 ns, hold -0.070 ns). Every antenna
-round on R22 and R23 added router violations (R23: 76 after
-the ECO, 157 after three rounds), mostly Metal5 shorts over macros where
-the ECO put a cell below a macro for a pin in its street. R20E (R20's
-placement, every spread net with a tree; `runs/r19_wire_estimates.rst`)
-remains the cleanest layout signed off: one Metal5 short, no DRC marker but
-TM2.c, no antenna net, clocks and parasitics pass, setup -2.753 ns. Every
-failed or open check is a row of `signoff/pending`. The picture is R20's
-placement (`make picture` in R20's folder). Each row names its run: R22's
-and R23's figures, and R23E's and R22E's sign-off, were recorded in b7c3a73
-and the commits after it (the scripts of 3837395; R22 with R20's trees of
-ec8c683), R19's and R20's in 7d057fe, 0cefedf and 6fdf12a (the scripts of
-3aec2d5 and ec8c683), R20E's in 29c93e5, a8196df and 4e4eb9a (sign-off),
-R21's in c177e13 (the scripts of c7fb5aa), R17E's sign-off figures in
-92e989d (the scripts of 49cd228 with R17's stages), R17's in the commit
-that added its record (the scripts of 93bc708, with R16's stages of
-74974bd), R14E's, R15's, R15E's and R16's in e94851f, 43a4116 and 456a72f
-(the scripts of fcb48bd for R14E, of a37ed68 and 74974bd for R15 and R16),
-R14's from 4b35040 on, R10E's in e4090e5 (its stages are those of
-b2a3a88), R11's in 81356d7, and older rows in earlier commits.
+RTL a2fe7ef) now routes to one short, and setup after the ECO is within
+0.8 ns of the period on the newest placement. Three changes of this
+round, each on a run of its own (`runs/r24_r26_guides_placement.rst`):
+
+- The ECO's box guides for detoured nets leave out the gcells that lie on a
+  macro (adf1ab5). On R22's routed database (R25) the ECO ended with 2
+  router violations instead of R22E's 90; on R23's (R24) with 53 instead of
+  76.
+- A cleanup stage routes again for up to 30 iterations where violations
+  remain after the antenna rounds (c3c1e2e): 3 became 1 on R25, and 157
+  became 4 on a replay of R23E.
+- Global placement is timing driven (1db4d51). On R21's netlist (R26) setup
+  after placement went from -1.581 to +0.186 ns, global route overflow from
+  8,699 to 2,121 and wire from 17.24 to 14.32 m, and after the ECO setup
+  reads -0.785 ns (TNS -8.4 ns; R23E: -2.128 ns, TNS -329 ns) with hold met
+  at both corners. `u_dec_hlift` and `u_dec_unpack` no longer fail; the
+  worst paths left are each wrapper's BIST background bit to its SRAM's 64
+  `A_BIST_DIN` pins, which the placer had buffered as a chain along the
+  macro edge.
+
+The last sign-off run is R25E (R20's placement and trees with adf1ab5 and
+c3c1e2e, branch r25; layout, decks, timing and logic checks; function and
+project checks not run): SIGNOFF FAIL with one Metal2 short in a street
+(`enc_line_read_data[1]` with `[29]` in `u_enc_line0`'s street), the same
+short in LVS, no DRC marker but the chip's TM2.c, no Metal2 marker at the
+south-edge pins, parasitics, clocks, drop (1.316% VDD, 1.542% VSS), grid,
+equivalence and structure passing, and these misses: six antenna nets,
+setup -2.769 ns (`u_dec_hlift`, 910 endpoints), output setup -0.139 ns on
+5 ports, hold -0.087 ns fast on 6 SRAM inputs, `scan_shift` recovery
+-0.118 ns from `core_rst_n`, 85 slew and 58 capacitance misses. R26 (the
+flow of main) was in its antenna stage when these figures were written; its
+sign-off is not part of them. Every failed or open check is a row of
+`signoff/pending`. Figures come from the runs each row names: R24 to R26
+were recorded in b1d15e9 and the commits after it (the scripts of adf1ab5,
+c3c1e2e and 1db4d51), R22's and R23's in b7c3a73 and the commits after it
+(the scripts of 3837395; R22 with R20's trees of ec8c683), R19's and
+R20's in 7d057fe, 0cefedf and 6fdf12a (the scripts of 3aec2d5 and
+ec8c683), R20E's in 29c93e5, a8196df and 4e4eb9a (sign-off), R21's in
+c177e13 (the scripts of c7fb5aa), R17E's sign-off figures in 92e989d (the
+scripts of 49cd228 with R17's stages), R17's in the commit that added its
+record (the scripts of 93bc708, with R16's stages of 74974bd), R14E's,
+R15's, R15E's and R16's in e94851f, 43a4116 and 456a72f (the scripts of
+fcb48bd for R14E, of a37ed68 and 74974bd for R15 and R16), R14's from
+4b35040 on, R10E's in e4090e5 (its stages are those of b2a3a88), R11's in
+81356d7, and older rows in earlier commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| global route overflow | 0 | 3,396 with trees built by place for every spread net (R20, R22); 8,699 with those for reset and scan enable only (R21, R23, the flow of main); 20,610 (R19, fitted estimates); 17,652 with the stage's adjustments (R17, Metal3 at 70%); 34,647 (R16) and 34,503 (R15) with Metal3 at 50%; 37,192 (R14); R1: 74,644 | R20, R22, R21, R23, R19, R17, R16, R15, R14 |
-| `core_clk` setup, slow corner | 0 | R23E sign-off: -2.383 ns (825 endpoints; `u_dec_hlift`); R22E sign-off: -2.840 ns (957 endpoints); R23E: -2.128 ns after the ECO stage (TNS -329 ns), R22E: -2.883 ns (TNS -445 ns); R20E sign-off: -2.753 ns (953 endpoints); R21: -3.628 ns routed with no repair (TNS -538 ns); R20E: -2.804 ns after the ECO stage (TNS -473 ns; `u_dec_hlift`, 839 endpoints); R20: -4.552 ns routed with no repair (TNS -755 ns; `u_dec_hlift`, 1,022 endpoints), -5.782 ns on global routes with the fitted estimates; R17: -2.718 ns on global routes, -5.432 ns routed with no repair (`u_mbist` read comparison; `u_dec_hlift` -3.913 ns on 1,701 endpoints), -8.394 ns after the ECO stage (R17E, `u_dec_hlift`, 1,739 endpoints); R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes, -5.485 ns routed; R17E sign-off: -8.370 ns (2,022 endpoints; typical -2.985 ns); R14E sign-off: -11.109 ns (2,462 endpoints); R10E: -8.584 ns | R23E, R22E, R21, R20E, R20, R17, R17E and R16 stages, R23E, R22E, R20E, R17E, R14E and R10E sign-off |
-| hold, slow and fast corners | 0 | R23E sign-off: -0.087 ns fast on one SRAM input of `u_dec_line3`; R22E sign-off: -0.022 ns typical, -0.070 ns fast (5 endpoints); R23 on global routes: -0.098 and -0.248 ns (R21: -0.563 and -0.673 ns, TNS -357 ns fast), after the macro clock advance was measured again; R20E sign-off: -0.226 ns typical, -0.291 ns fast on 6 SRAM inputs of `u_dec_line3`; R20E: +0.142 and -0.031 ns (TNS -0.078 ns) after the ECO stage; R20 routed with no repair: -0.367 and -0.430 ns (SRAM inputs); R17E sign-off: met at every corner in every mode; R17E: +0.051 and +0.024 ns after the ECO stage; R17: +0.044 and -0.019 ns routed with no repair; R16: +0.080 and +0.025 ns after the tree; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R23E and R22E sign-off, R23 and R21 global route, R20E ECO stage, R20 route, R17E sign-off and ECO stage, R17 route, R16 clock tree, R14E and R10E sign-off |
-| macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | on global routes, after delay cells were stepped down: at least 1.909 ns and 0.558 ns (R23; before: 0.492 and -0.208 ns), 1.849 and 0.642 ns (R22; before: 0.010 and -0.541 ns); after the tree: 1.796 ns, 0.570 ns (R15 and R16, with the macro branch's buffers 200 um apart); R14: 1.614 ns, 0.478 ns | R23 and R22 global route, R15 and R16 clock tree, R14 |
+| global route overflow | 0 | 2,121 with timing-driven placement (R26, the flow of main; 14.32 m of wire); 3,396 with trees built by place for every spread net (R20, R22); 8,699 with those for reset and scan enable only (R21, R23); 20,610 (R19, fitted estimates); 17,652 with the stage's adjustments (R17, Metal3 at 70%); 34,647 (R16) and 34,503 (R15) with Metal3 at 50%; 37,192 (R14); R1: 74,644 | R26, R20, R22, R21, R23, R19, R17, R16, R15, R14 |
+| `core_clk` setup, slow corner | 0 | R26E: -0.785 ns after the ECO stage (TNS -8.4 ns; `bist_background_q` to `A_BIST_DIN` of `u_dec_line1`, no failing endpoint in `u_dec_hlift` or `u_dec_unpack`); R26: +0.186 ns placed, -0.004 ns after the tree, -4.767 ns on global routes (TNS -109 ns), -3.555 ns routed with no repair (TNS -57.7 ns); R25E sign-off: -2.769 ns (910 endpoints; `u_dec_hlift`); R24E and R25E: -2.120 and -2.848 ns after the ECO stage; R23E sign-off: -2.383 ns (825 endpoints; `u_dec_hlift`); R22E sign-off: -2.840 ns (957 endpoints); R23E: -2.128 ns after the ECO stage (TNS -329 ns), R22E: -2.883 ns (TNS -445 ns); R20E sign-off: -2.753 ns (953 endpoints); R21: -3.628 ns routed with no repair (TNS -538 ns); R20E: -2.804 ns after the ECO stage (TNS -473 ns; `u_dec_hlift`, 839 endpoints); R20: -4.552 ns routed with no repair (TNS -755 ns; `u_dec_hlift`, 1,022 endpoints), -5.782 ns on global routes with the fitted estimates; R17: -2.718 ns on global routes, -5.432 ns routed with no repair (`u_mbist` read comparison; `u_dec_hlift` -3.913 ns on 1,701 endpoints), -8.394 ns after the ECO stage (R17E, `u_dec_hlift`, 1,739 endpoints); R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes, -5.485 ns routed; R17E sign-off: -8.370 ns (2,022 endpoints; typical -2.985 ns); R14E sign-off: -11.109 ns (2,462 endpoints); R10E: -8.584 ns | R26, R26E, R24E, R25E, R23E, R22E, R21, R20E, R20, R17, R17E and R16 stages, R25E, R23E, R22E, R20E, R17E, R14E and R10E sign-off |
+| hold, slow and fast corners | 0 | R26E: +0.164 and +0.011 ns after the ECO stage (94 hold buffers); R25E sign-off: -0.023 ns typical (`scan_in[12]`), -0.087 ns fast on 6 SRAM inputs of `u_dec_line3`; R23E sign-off: -0.087 ns fast on one SRAM input of `u_dec_line3`; R22E sign-off: -0.022 ns typical, -0.070 ns fast (5 endpoints); R23 on global routes: -0.098 and -0.248 ns (R21: -0.563 and -0.673 ns, TNS -357 ns fast), after the macro clock advance was measured again; R20E sign-off: -0.226 ns typical, -0.291 ns fast on 6 SRAM inputs of `u_dec_line3`; R20E: +0.142 and -0.031 ns (TNS -0.078 ns) after the ECO stage; R20 routed with no repair: -0.367 and -0.430 ns (SRAM inputs); R17E sign-off: met at every corner in every mode; R17E: +0.051 and +0.024 ns after the ECO stage; R17: +0.044 and -0.019 ns routed with no repair; R16: +0.080 and +0.025 ns after the tree; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R26E ECO stage, R25E, R23E and R22E sign-off, R23 and R21 global route, R20E ECO stage, R20 route, R17E sign-off and ECO stage, R17 route, R16 clock tree, R14E and R10E sign-off |
+| slew and capacitance limits, every corner | no pin over | R25E: 85 slew and 58 capacitance misses at the slow corner (`u_enc_payload/_1877_/A` 5.287 ns; `u_enc_pay1/read_data[7]` 980.9 fF); R26E: 102 and 64 after the ECO stage; R23E: 94 and 81; R20E: 150 and 79 | R25E and R23E sign-off (electrical), R26E ECO stage, R20E sign-off |
+| macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | on global routes, after delay cells were stepped down: at least 1.664 ns and 0.553 ns (R26; before: 0.590 and -0.192 ns), 1.909 ns and 0.558 ns (R23; before: 0.492 and -0.208 ns), 1.849 and 0.642 ns (R22; before: 0.010 and -0.541 ns); after the tree: 1.796 ns, 0.570 ns (R15 and R16, with the macro branch's buffers 200 um apart); R14: 1.614 ns, 0.478 ns | R26, R23 and R22 global route, R15 and R16 clock tree, R14 |
 | street mouths | at most 80% of the adjusted Metal2 and Metal4 tracks | every mouth within; the payload street's south mouth 438 nets against 441 (R15, R16; R14: 468) | `make check-floorplan` on R15 and R16 |
-| router violations, shorts | 0 | sign-off's routing check on R23E: 16 Metal5 shorts (15 pairs, over the decoder line and coefficient macros) and 6 Metal2 spacing markers at south-edge pins; R23E's router: 76 after the ECO, 157 after three antenna rounds (R22E: 90 and 276); R23: 25; R21: 17 (8 Metal2 spacing at edge pins, 9 Metal5 shorts); R20: 6 after 13 iterations (4 Metal2 spacing at edge pins, 2 Metal5 shorts), none with a supply; R17: 445 after 13 iterations (302 Metal5 shorts; 179 over `u_enc_pay0`, 111 over the decoder line macros, 148 in the logic area), none with a supply; R16: 769; R15: 688; R14: 1,917; R10: 4,379; sign-off's routing check on R20E: one Metal5 short; on R17E: 287 shorts, 561 markers, 374 of them under `u_enc_pay0`; R14E: 1,247 shorts, 1,852 markers; R1: 99,759 after 5 iterations | R23E, R22E, R23, R21, R20, R17, R16, R15, R14 and R10 route stage, R23E, R20E, R17E and R14E sign-off, R1 |
-| antenna | no violation | R23E: 5 nets after three rounds (tie nets to reset pins, ratio up to 392 against 200); R22E: 1; R20E: none after three antenna rounds (1,254, 53 and 3 nets; 2,115 diodes); R17E: 72 after one round | R23E, R22E, R20E and R17E sign-off |
-| static drop, five taps a rail | at most 1.6% | 1.373% VDD, 1.546% VSS (R23E); 1.317% VDD, 1.548% VSS (R20E); 1.345% and 1.534% (R17E, with the taps of the power stage's report); 1.23% and 1.39% with the one-row SRAM stacks (R14E); R1: 20.0% and 21.3% | R23E and R20E sign-off (ir), R17E sign-off (`--only ir`), R14E sign-off (ir) |
-| DRC, LVS | no marker, clean | R23E: DRC 5 M2.b markers at south-edge pins and TM2.c, LVS one short (three nets over `u_dec_coef0`); R20E: DRC none but TM2.c, the chip's (R17E: 43 markers; R1: 10,280); LVS: one short, no supply in it (R17E: 43 shorts, VDD and VSS among them) | R23E, R20E and R17E sign-off (drc, lvs) |
+| router violations, shorts | 0 | sign-off's routing check on R25E: one Metal2 short (`enc_line_read_data[1]` with `[29]` in `u_enc_line0`'s street), nothing at the south-edge pins; R25's router: 2 after the ECO, 3 at the start of the cleanup stage, 1 after it; R24E: 53 after the ECO; R26: 67 routed, 69 after the ECO (Metal5 shorts at the foot of the decoder macros); sign-off's routing check on R23E: 16 Metal5 shorts (15 pairs, over the decoder line and coefficient macros) and 6 Metal2 spacing markers at south-edge pins; R23E's router: 76 after the ECO, 157 after three antenna rounds (R22E: 90 and 276); R23: 25; R21: 17 (8 Metal2 spacing at edge pins, 9 Metal5 shorts); R20: 6 after 13 iterations (4 Metal2 spacing at edge pins, 2 Metal5 shorts), none with a supply; R17: 445 after 13 iterations (302 Metal5 shorts; 179 over `u_enc_pay0`, 111 over the decoder line macros, 148 in the logic area), none with a supply; R16: 769; R15: 688; R14: 1,917; R10: 4,379; sign-off's routing check on R20E: one Metal5 short; on R17E: 287 shorts, 561 markers, 374 of them under `u_enc_pay0`; R14E: 1,247 shorts, 1,852 markers; R1: 99,759 after 5 iterations | R25, R24E, R26, R23E, R22E, R23, R21, R20, R17, R16, R15, R14 and R10 route stage, R25E, R23E, R20E, R17E and R14E sign-off, R1 |
+| antenna | no violation | R25E: 6 nets after three rounds and the cleanup (`dec_line_read_data[226]` on Metal2 at a scan-data pin, ratio 333.54 against 200; a tie net at 200.71); R23E: 5 nets after three rounds (tie nets to reset pins, ratio up to 392 against 200); R22E: 1; R20E: none after three antenna rounds (1,254, 53 and 3 nets; 2,115 diodes); R17E: 72 after one round | R25E, R23E, R22E, R20E and R17E sign-off |
+| static drop, five taps a rail | at most 1.6% | 1.316% VDD, 1.542% VSS (R25E); 1.373% VDD, 1.546% VSS (R23E); 1.317% VDD, 1.548% VSS (R20E); 1.345% and 1.534% (R17E, with the taps of the power stage's report); 1.23% and 1.39% with the one-row SRAM stacks (R14E); R1: 20.0% and 21.3% | R25E, R23E and R20E sign-off (ir), R17E sign-off (`--only ir`), R14E sign-off (ir) |
+| DRC, LVS | no marker, clean | R25E: DRC none but TM2.c, LVS one short (the routing check's Metal2 short, no supply in it); R23E: DRC 5 M2.b markers at south-edge pins and TM2.c, LVS one short (three nets over `u_dec_coef0`); R20E: DRC none but TM2.c, the chip's (R17E: 43 markers; R1: 10,280); LVS: one short, no supply in it (R17E: 43 shorts, VDD and VSS among them) | R25E, R23E, R20E and R17E sign-off (drc, lvs) |
 | density after fill | every layer and window | every rule passes but TM2.c, which is the chip's (see below) | R17E, R14E and R10E sign-off (drc, the kit's density deck); `make density-check` on R1 |
-| clock-pin slew, typical corner | at most 150 ps | R23E: 570.23 ps on 5 pins (a leaf net laid 2,374 um for a 402 um half perimeter in `u_dec_line0`'s street); passes on R20E and R17E (R14E: 214.63 ps on 8 pins) | R23E, R20E and R17E sign-off (clocks) |
-| logic checks on the final netlist | pass | equiv, rtl, structure, crossings pass on R23E, R20E and R17E (equiv, structure and crossings on R22E); gatesim passed on R14E and did not run since | R20E, R17E and R14E sign-off |
+| clock-pin slew, typical corner | at most 150 ps | passes on R25E; R23E: 570.23 ps on 5 pins (a leaf net laid 2,374 um for a 402 um half perimeter in `u_dec_line0`'s street); passes on R20E and R17E (R14E: 214.63 ps on 8 pins) | R25E, R23E, R20E and R17E sign-off (clocks) |
+| logic checks on the final netlist | pass | equiv, rtl, structure, crossings pass on R25E, R23E, R20E and R17E (equiv, structure and crossings on R22E); gatesim passed on R14E and did not run since | R25E, R20E, R17E and R14E sign-off |
 | scan shift and capture, BIST, four-state run | pass | shift: 16 chains, 18,814 flops, no mismatch; capture: 8 patterns, 137,832 chain bits and 2,664 output bits, no mismatch; BIST with a stuck-at and a coupling fault per macro size sets only that macro's bit; four-state run passes (their bad-input cases last ran on R1's netlist) | own checks on R14E's final netlist (R10E: the same results) |
 | decap, spares | at least 5%; about 2% with a group within 150 um | 5.50%; 2,070 spare gates in 230 groups, 1.94%, 285 logic cells without a group within 150 um (R14E; R10E: 5.42%, 1.76%, 96 cells) | own checks on R14E's final database |
 | encoder cycles a precinct | at most 473 (requirements: 320) | 383.5 | bench `test=workload` |
@@ -120,40 +128,35 @@ Closed:
   R15 and R16; on global routes, after the delay cells are stepped down,
   at least 1.909 and 0.558 ns on R23), the street mouth budgets on R15's
   and R16's placement, and the static drop on the one-row SRAM stacks
-  (R14E, R17E, R20E at 1.317% and 1.548%, R23E at 1.373% and 1.546%), and
-  the clock-pin slew (R17E, R20E).
+  (R14E, R17E, R20E at 1.317% and 1.548%, R23E at 1.373% and 1.546%,
+  R25E at 1.316% and 1.542%), and the clock-pin slew (R17E, R20E, R25E).
 - On R20E's filled layout (sign-off of the layout, deck, timing and logic
   checks): no antenna net, no DRC marker but the chip's TM2.c, parasitics
-  on every net.
+  on every net. On R25E's: no DRC marker but TM2.c, none at the south-edge
+  pins, parasitics on every net.
 
 Open (each a row of `signoff/pending` unless noted):
 
-- Routing and LVS: on R23E (the flow of main) 16 Metal5 shorts over the
-  decoder line and coefficient macros and 6 Metal2 spacing markers at
-  south-edge pins in the routing check (the same places are 5 M2.b markers
-  in DRC), one short in LVS. The shorts come from ECO cells placed below a
-  macro for a pin in its street, whose nets then cross the macro on
-  Metal5, and every antenna round added router violations (R23: 76 to
-  157). R20E, on R20's placement, had one short; R22E, on the same
-  placement with the stages of 3837395, has 20 short pairs and 5 LVS
-  shorts. A probe without the ECO's box guides (R22B) ended the ECO at 2
-  router violations instead of 90, but left three endpoints 11.6 ns short
-  behind a detoured net: the box guides cause the Metal5 shorts, and a
-  guide that keeps off the macros is still to be built.
-- Antennas: five tie nets to reset pins on R23E, one on R22E (none on
-  R20E). Parasitics: one spare tie-low net with partial parasitics on
-  R23E, as on R17E and R1 (cause not traced). Clock-pin slew: five pins at
-  570 ps on R23E, behind a leaf buffer that stands at the foot of a street
-  while its flops sit 400 um up it (R21's placement and tree).
-- Slack and electrical limits, at R23E's sign-off figures: setup -2.383 ns
-  (`u_dec_hlift`, 825 endpoints; `u_dec_unpack` -1.8 ns), output setup
-  -0.586 ns on 73 `wr_wdata` ports, hold -0.087 ns on one SRAM input, small
-  `scan_shift` setup and recovery misses from `core_rst_n` (-0.068 and
-  -0.014 ns), 94 slew and 81 capacitance misses. The macro clock advance,
-  which set R20E's hold misses, is measured again on global routes since
-  3837395. The ECO's legalization still moves some repaired cells far
-  (233 over 50 um on R23E, 659 on R21E; most are hold and wire buffers at
-  SRAM pins pushed to a street's ends).
+- Routing and LVS: one Metal2 short on R25E, between two read-data nets at
+  neighbouring cells in `u_enc_line0`'s densely packed street (the same
+  place held Metal2 markers after the antenna rounds of R22 and R23); the
+  cleanup stage's 30 iterations did not clear it. R26 (the flow of main)
+  had 69 Metal5 shorts after its ECO, at the foot of the decoder line and
+  coefficient macros where read-data nets cross the macros on Metal5; its
+  antenna rounds ended at 270, and its cleanup and sign-off had not run
+  when this was written. Antenna rounds still add router violations.
+- Antennas: six nets on R25E (read-data nets at scan-data pins and tie nets
+  to reset pins), five on R23E; the rounds leave them.
+- Slack and electrical limits: on R25E setup -2.769 ns (`u_dec_hlift`),
+  output setup -0.139 ns on 5 ports, hold -0.087 ns on 6 SRAM inputs,
+  `scan_shift` recovery -0.118 ns from `core_rst_n`, 85 slew and 58
+  capacitance misses. On R26E (timing-driven placement) setup after the
+  ECO is -0.785 ns, set by the BIST background chains; a tree by place for
+  nets that reach 32 or more macro pins is written and being judged on a
+  placement of its own (R29), not yet part of main's flow. The clock-pin
+  slew of R23E (a leaf buffer at a street's foot) does not recur on R25E.
+- Parasitics: one spare tie-low net with partial parasitics on R23E, as on
+  R17E and R1 (cause not traced); R25E passes.
 - The place stage's setup repair builds chains of single-load buffers
   (62 `rebuffer` cells in series on R15's worst path); the second repair
   pass after legalization recovers most of what legalization costs them,
@@ -193,7 +196,7 @@ placed database.
 Other targets: `make model` (vertical lifting proof and 1080p60 cycle
 model), `make cases` (regenerates `tests/cases`), the flow stages `make synth`,
 `floorplan`, `scan`, `power`, `place`, `cts`, `spares`, `groute`, `route`,
-`eco`, `antenna`, `final` and `gds`, `make views` (hand-off views), `make picture`, and the own
+`eco`, `antenna`, `cleanup`, `final` and `gds`, `make views` (hand-off views), `make picture` and `make picture-routed`, and the own
 checks `make check-floorplan`, `check-grid`, `scan-sim`, `scan-capture-sim`,
 `bist-sim`, `xprop-sim`, `check-spares`, `check-decap`, `density-check` and
 `check-views` (each with a `-bad` target
