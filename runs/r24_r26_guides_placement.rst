@@ -186,3 +186,58 @@ failing endpoints by unit:
   ``read_outstanding``).
 
 ``u_dec_hlift`` and ``u_dec_unpack`` have no failing endpoint after the ECO.
+
+Placement without the placer's buffers (R28, probe)
+---------------------------------------------------
+
+To see whether the placer's kept buffers or its net weights made R26's
+gain, R28 placed the same netlist timing driven with
+``-keep_resize_below_overflow 0``, so that the placer's ``repair_design``
+only informs its timing and its buffers are dropped (branch r28, four
+threads, stopped after global route). After placement -0.488 ns (TNS
+-5.7), after the tree -0.674 ns, on global routes -4.334 ns (TNS -242,
+``u_enc_pack``; ``u_dec_hlift`` -0.909 ns on 680 endpoints) with overflow
+6,940 and 17.22 m of wire. The kept buffers are worth most of R26's gain, so
+main keeps them.
+
+Antenna and cleanup stages, and sign-off on R25E
+-------------------------------------------------
+
+R25's antenna stage (7,326 s) repaired 1,293 nets down to 6 in three rounds
+(2,240, 163 and 32 diodes on R23 for comparison); the router's own count at
+the end of the last round was 73, and a fresh check at the start of the
+cleanup stage read 3 (two Metal2 shorts and one spacing marker between
+``enc_line_read_data[1]`` and ``[29]`` at (295.1, 1,805.0) um in
+``u_enc_line0``'s street). Thirty cleanup iterations left one; timing did not
+move (setup -2.769 ns, hold fast -0.087 ns).
+
+Sign-off on R25E (``signoff run --only layout,decks,timing,logic -j 6``,
+branch r25 with the cleanup stage, 2,500 s; function and project checks not
+run): SIGNOFF FAIL.
+
+::
+
+    FAIL  antenna      0 of 1 items passed
+          6 nets break an antenna rule: dec_line_read_data[226] on Metal2 at
+          u_dec_line3/read_data[47]$_DFF_P_/SCD (ratio 333.54, at most 200.00),
+          dec_line_read_data[33] (308.01), tie_sg13g2_tiehi_226_net (200.71) and 3 more
+    OPEN  routing      4 of 6 items passed
+          rules/Short/Metal2: enc_line_read_data[1] and enc_line_read_data[29] at 294.755 1806.000 um
+    OPEN  drc          3 of 4 items passed      rule/TM2.c only
+    OPEN  lvs          10 of 11 items passed    1 short, the same two nets
+    OPEN  slack        49 of 60 items passed
+          setup/func/slow: -2.7691 ns, u_dec_hlift/lift_half to s1_previous[14]; 910 endpoints
+          output_setup/func/slow: -0.13899 ns to wr_wlast; 5 endpoints
+          hold/func/typ: -0.022633 ns, scan_in[12]; hold/func/fast: -0.086983 ns, 6 SRAM inputs
+          recovery/scan_shift/slow: -0.11834 ns, core_rst_n; 6 endpoints
+    OPEN  electrical   9 of 28 items passed     85 slew, 58 capacitance (slow)
+    PASS  size, structure, placement, equiv, crossings, grid, parasitics, corners,
+          macros, power, rtl, exceptions, constrained, clocks, sdc, ir
+          ir: 1.3162 % VDD, 1.5417 % VSS (at most 1.6)
+
+Against R20E on the same placement: the short moved from Metal5 over
+``u_enc_line3`` to Metal2 in ``u_enc_line0``'s street, antennas went from
+none to six, setup from -2.753 to -2.769 ns, hold fast from -0.291 to
+-0.087 ns (the macro clock advance of 3837395). Against R22E (the same
+placement with whole box guides): 20 short pairs and 5 LVS shorts became
+one.
