@@ -204,7 +204,7 @@ Antenna and cleanup stages, and sign-off on R25E
 -------------------------------------------------
 
 R25's antenna stage (7,326 s) repaired 1,293 nets down to 6 in three rounds
-(2,240, 163 and 32 diodes on R23 for comparison); the router's own count at
+(2,025, 112 and 51 diodes); the router's own count at
 the end of the last round was 73, and a fresh check at the start of the
 cleanup stage read 3 (two Metal2 shorts and one spacing marker between
 ``enc_line_read_data[1]`` and ``[29]`` at (295.1, 1,805.0) um in
