@@ -241,3 +241,42 @@ none to six, setup from -2.753 to -2.769 ns, hold fast from -0.291 to
 -0.087 ns (the macro clock advance of 3837395). Against R22E (the same
 placement with whole box guides): 20 short pairs and 5 LVS shorts became
 one.
+
+Trees by place for macro pin nets (R29, probe)
+----------------------------------------------
+
+R29 (branch r29, commit 218a606 there; four threads, stopped after global
+route) adds to the place stage a tree for every net that reaches 32 or
+more macro input pins through buffers: the placer's buffers on it are
+removed and a tree of ``sg13g2_buf_8`` is built by place, each sink taken at
+its pin, 10 um into the street. It found the 16 BIST background nets (64
+sinks each; 128 buffers removed, 64 made).
+
+.. list-table:: global route, R26 against R29
+   :header-rows: 1
+
+   * - run
+     - setup WNS / TNS (ns)
+     - hold fast WNS / TNS (ns)
+     - overflow (Metal2 / Metal4)
+     - wire
+   * - R26
+     - -4.767 / -109.0
+     - -0.527 / -7.8
+     - 2,121 (387 / 1,231)
+     - 14.32 m
+   * - R29
+     - -1.804 / -14.0
+     - -0.121 / -0.8
+     - 5,346 (873 / 3,646)
+     - 14.59 m
+
+The BIST background paths no longer fail (worst now ``u_dec_fetch1``'s read
+data to ``group_any_one[2]``, 7 levels, and ``u_enc_pay1`` -1.394 ns), but
+vertical overflow rose at every street's mouth (y 1,200 to 1,600 um, every
+400 um column). The tree buffers did not stay by their pins: legalization
+put them at the foot of each street (y 1,413 to 1,425 um; half of them
+below it, outside the street's group), since the streets' rows are full, so
+each street gained 64 wires from its foot up the street. R29's tree stays
+off main until its buffers can be kept beside their pins (room in the
+street, or fewer and stronger buffers placed before the street fills).
