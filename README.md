@@ -151,9 +151,11 @@ Open (each a row of `signoff/pending` unless noted):
   output setup -0.139 ns on 5 ports, hold -0.087 ns on 6 SRAM inputs,
   `scan_shift` recovery -0.118 ns from `core_rst_n`, 85 slew and 58
   capacitance misses. On R26E (timing-driven placement) setup after the
-  ECO is -0.785 ns, set by the BIST background chains; a tree by place for
-  nets that reach 32 or more macro pins is written and being judged on a
-  placement of its own (R29), not yet part of main's flow. The clock-pin
+  ECO is -0.785 ns, set by the BIST background chains. A tree by place for
+  those nets (probe R29) cleared them on global routes (-1.804 ns, TNS -14
+  ns, against -4.767 and -109 ns) but raised overflow from 2,121 to 5,346,
+  because legalization put the tree buffers at the streets' feet; it is
+  not in main's flow. The clock-pin
   slew of R23E (a leaf buffer at a street's foot) does not recur on R25E.
 - Parasitics: one spare tie-low net with partial parasitics on R23E, as on
   R17E and R1 (cause not traced); R25E passes.
