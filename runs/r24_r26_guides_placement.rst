@@ -280,3 +280,20 @@ below it, outside the street's group), since the streets' rows are full, so
 each street gained 64 wires from its foot up the street. R29's tree stays
 off main until its buffers can be kept beside their pins (room in the
 street, or fewer and stronger buffers placed before the street fills).
+
+R26's antenna and cleanup stages
+--------------------------------
+
+Antenna stage (5,567 s): 1,239 nets before, 2 after three rounds (1,973, 49
+and 14 diodes); the router's own count at the end of the last round was
+270 (174, 235 and 270 at the ends of the rounds). Cleanup stage (2,344 s):
+a fresh check read 35 violations, 30 iterations left 5, all Metal5 shorts
+at the foot of ``u_dec_line3`` (x 2,853 to 2,938 um, y 1,489 to 1,498 um),
+between the macro's own nets and read-data nets that cross it; antenna nets
+stayed at 2 (``tie_sg13g2_tiehi_3011_net``, ``u_enc_pay0/net54454``).
+
+Timing after the cleanup stage (``5_5_cleanup_timing.txt``): setup
+-0.296 ns, TNS -3.747 ns (``u_dec_line0``'s BIST background to
+``A_BIST_DIN[56]``, 8 endpoints; ``u_dec_line1`` -0.167 ns; the
+``rd_rvalid`` port to ``u_dec_axi_read`` -0.054 ns), hold +0.165 ns slow and
++0.012 ns fast.

@@ -12,11 +12,11 @@ register port on its own 25 MHz clock sets budget, window, base addresses and
 memory BIST. The block holds 16 SRAM macros and has every pin on the south
 edge.
 
-![routed layout, R25E](doc/layout_routed.png)
+![routed layout, R26E](doc/layout_routed.png)
 
-The picture is R25E's streamed GDS before fill (`make picture-routed` in
-R25's folder): the macro band along the north edge, the low pairs in the
-south-east, the TopMetal1 grid over everything.
+The picture is R26E's streamed GDS before fill (`make picture-routed` in
+R26's folder, the flow of main): the macro band along the north edge, the
+low pairs in the south-east, the TopMetal1 grid over everything.
 
 **Status: not signed off.** The turned-macro floorplan (frozen split plan,
 RTL a2fe7ef) now routes to one short, and setup after the ECO is within
