@@ -465,12 +465,12 @@ global router's total after its congestion iterations.
      - 3,530 x 2,211
    * - R26E
      - a2fe7ef
-     - R26's routed database through the ECO stage
-     - -0.785 after the ECO (``u_dec_line1`` ``A_BIST_DIN``; no failing endpoint in ``u_dec_hlift`` or ``u_dec_unpack``)
-     - -8.4 after the ECO
-     - +0.164 / +0.011 after the ECO
+     - R26's routed database through the ECO stage, three antenna rounds, cleanup stage, final stage and filled GDS
+     - -0.785 after the ECO (``u_dec_line1`` ``A_BIST_DIN``; no failing endpoint in ``u_dec_hlift`` or ``u_dec_unpack``), -0.296 after the cleanup stage (``u_dec_line0`` ``A_BIST_DIN``)
+     - -8.4 after the ECO, -3.7 after the cleanup stage
+     - +0.164 / +0.011 after the ECO, +0.165 / +0.012 after the cleanup stage
      - not run
-     - 69 router violations after the ECO (Metal5 shorts at the foot of the decoder macros)
+     - 69 router violations after the ECO (Metal5 shorts at the foot of the decoder macros), 35 at the start of the cleanup stage, 5 after it; 2 antenna nets
      - 82,924 / not read
      - 3,530 x 2,211
 
