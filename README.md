@@ -19,9 +19,9 @@ R26's folder, the flow of main): the macro band along the north edge, the
 low pairs in the south-east, the TopMetal1 grid over everything.
 
 **Status: not signed off.** The turned-macro floorplan (frozen split plan,
-RTL a2fe7ef) now routes to one short, and setup after the ECO is within
-0.8 ns of the period on the newest placement. Three changes of this
-round, each on a run of its own (`runs/r24_r26_guides_placement.rst`):
+RTL a2fe7ef) routes on main's flow to 5 Metal5 shorts at the foot of one
+macro (R25E, on an older placement: one short), and setup misses by
+0.296 ns on 16 endpoints (R26E). Three changes of this round, each on a run of its own (`runs/r24_r26_guides_placement.rst`):
 
 - The ECO's box guides for detoured nets leave out the gcells that lie on a
   macro (adf1ab5). On R22's routed database (R25) the ECO ended with 2
@@ -39,18 +39,18 @@ round, each on a run of its own (`runs/r24_r26_guides_placement.rst`):
   `A_BIST_DIN` pins, which the placer had buffered as a chain along the
   macro edge.
 
-The last sign-off run is R25E (R20's placement and trees with adf1ab5 and
-c3c1e2e, branch r25; layout, decks, timing and logic checks; function and
-project checks not run): SIGNOFF FAIL with one Metal2 short in a street
-(`enc_line_read_data[1]` with `[29]` in `u_enc_line0`'s street), the same
-short in LVS, no DRC marker but the chip's TM2.c, no Metal2 marker at the
-south-edge pins, parasitics, clocks, drop (1.316% VDD, 1.542% VSS), grid,
-equivalence and structure passing, and these misses: six antenna nets,
-setup -2.769 ns (`u_dec_hlift`, 910 endpoints), output setup -0.139 ns on
-5 ports, hold -0.087 ns fast on 6 SRAM inputs, `scan_shift` recovery
--0.118 ns from `core_rst_n`, 85 slew and 58 capacitance misses. R26 (the
-flow of main) was in its antenna stage when these figures were written; its
-sign-off is not part of them. Every failed or open check is a row of
+The last sign-off run is R26E, the flow of main (layout, decks, timing and
+logic checks; function and project checks not run): SIGNOFF FAIL, with
+these misses left, each a pending row: 5 Metal5 shorts at the foot of
+`u_dec_line3`'s macro (2 shorts in LVS), 2 antenna nets, setup -0.296 ns on
+16 endpoints (the BIST background chains), hold -0.011 ns from port
+`scan_in[12]`, 67 slew and 60 capacitance misses; DRC has no marker but
+the chip's TM2.c. Output setup, recovery, clock slew, parasitics, drop
+(1.294% VDD, 1.413% VSS), grid, equivalence, structure and crossings pass.
+The run also failed on three pending rows that nothing failed under any
+more (parasitics, clock slew, M2.b), which are now removed. R25E (R20's
+placement with the same stages, branch r25) had one Metal2 short, six
+antenna nets and setup -2.769 ns. Every failed or open check is a row of
 `signoff/pending`. Figures come from the runs each row names: R24 to R26
 were recorded in b1d15e9 and the commits after it (the scripts of adf1ab5,
 c3c1e2e and 1db4d51), R22's and R23's in b7c3a73 and the commits after it
@@ -68,18 +68,18 @@ fcb48bd for R14E, of a37ed68 and 74974bd for R15 and R16), R14's from
 | target | specification | measured | run |
 |---|---|---|---|
 | global route overflow | 0 | 2,121 with timing-driven placement (R26, the flow of main; 14.32 m of wire); 3,396 with trees built by place for every spread net (R20, R22); 8,699 with those for reset and scan enable only (R21, R23); 20,610 (R19, fitted estimates); 17,652 with the stage's adjustments (R17, Metal3 at 70%); 34,647 (R16) and 34,503 (R15) with Metal3 at 50%; 37,192 (R14); R1: 74,644 | R26, R20, R22, R21, R23, R19, R17, R16, R15, R14 |
-| `core_clk` setup, slow corner | 0 | R26E: -0.785 ns after the ECO stage (TNS -8.4 ns; `bist_background_q` to `A_BIST_DIN` of `u_dec_line1`, no failing endpoint in `u_dec_hlift` or `u_dec_unpack`); R26: +0.186 ns placed, -0.004 ns after the tree, -4.767 ns on global routes (TNS -109 ns), -3.555 ns routed with no repair (TNS -57.7 ns); R25E sign-off: -2.769 ns (910 endpoints; `u_dec_hlift`); R24E and R25E: -2.120 and -2.848 ns after the ECO stage; R23E sign-off: -2.383 ns (825 endpoints; `u_dec_hlift`); R22E sign-off: -2.840 ns (957 endpoints); R23E: -2.128 ns after the ECO stage (TNS -329 ns), R22E: -2.883 ns (TNS -445 ns); R20E sign-off: -2.753 ns (953 endpoints); R21: -3.628 ns routed with no repair (TNS -538 ns); R20E: -2.804 ns after the ECO stage (TNS -473 ns; `u_dec_hlift`, 839 endpoints); R20: -4.552 ns routed with no repair (TNS -755 ns; `u_dec_hlift`, 1,022 endpoints), -5.782 ns on global routes with the fitted estimates; R17: -2.718 ns on global routes, -5.432 ns routed with no repair (`u_mbist` read comparison; `u_dec_hlift` -3.913 ns on 1,701 endpoints), -8.394 ns after the ECO stage (R17E, `u_dec_hlift`, 1,739 endpoints); R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes, -5.485 ns routed; R17E sign-off: -8.370 ns (2,022 endpoints; typical -2.985 ns); R14E sign-off: -11.109 ns (2,462 endpoints); R10E: -8.584 ns | R26, R26E, R24E, R25E, R23E, R22E, R21, R20E, R20, R17, R17E and R16 stages, R25E, R23E, R22E, R20E, R17E, R14E and R10E sign-off |
-| hold, slow and fast corners | 0 | R26E: +0.164 and +0.011 ns after the ECO stage (94 hold buffers); R25E sign-off: -0.023 ns typical (`scan_in[12]`), -0.087 ns fast on 6 SRAM inputs of `u_dec_line3`; R23E sign-off: -0.087 ns fast on one SRAM input of `u_dec_line3`; R22E sign-off: -0.022 ns typical, -0.070 ns fast (5 endpoints); R23 on global routes: -0.098 and -0.248 ns (R21: -0.563 and -0.673 ns, TNS -357 ns fast), after the macro clock advance was measured again; R20E sign-off: -0.226 ns typical, -0.291 ns fast on 6 SRAM inputs of `u_dec_line3`; R20E: +0.142 and -0.031 ns (TNS -0.078 ns) after the ECO stage; R20 routed with no repair: -0.367 and -0.430 ns (SRAM inputs); R17E sign-off: met at every corner in every mode; R17E: +0.051 and +0.024 ns after the ECO stage; R17: +0.044 and -0.019 ns routed with no repair; R16: +0.080 and +0.025 ns after the tree; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R26E ECO stage, R25E, R23E and R22E sign-off, R23 and R21 global route, R20E ECO stage, R20 route, R17E sign-off and ECO stage, R17 route, R16 clock tree, R14E and R10E sign-off |
-| slew and capacitance limits, every corner | no pin over | R25E: 85 slew and 58 capacitance misses at the slow corner (`u_enc_payload/_1877_/A` 5.287 ns; `u_enc_pay1/read_data[7]` 980.9 fF); R26E: 102 and 64 after the ECO stage; R23E: 94 and 81; R20E: 150 and 79 | R25E and R23E sign-off (electrical), R26E ECO stage, R20E sign-off |
+| `core_clk` setup, slow corner | 0 | R26E sign-off: -0.296 ns (16 endpoints, BIST background to `A_BIST_DIN`; TNS -3.7 ns after the cleanup stage); R26E: -0.785 ns after the ECO stage (TNS -8.4 ns; `bist_background_q` to `A_BIST_DIN` of `u_dec_line1`, no failing endpoint in `u_dec_hlift` or `u_dec_unpack`); R26: +0.186 ns placed, -0.004 ns after the tree, -4.767 ns on global routes (TNS -109 ns), -3.555 ns routed with no repair (TNS -57.7 ns); R25E sign-off: -2.769 ns (910 endpoints; `u_dec_hlift`); R24E and R25E: -2.120 and -2.848 ns after the ECO stage; R23E sign-off: -2.383 ns (825 endpoints; `u_dec_hlift`); R22E sign-off: -2.840 ns (957 endpoints); R23E: -2.128 ns after the ECO stage (TNS -329 ns), R22E: -2.883 ns (TNS -445 ns); R20E sign-off: -2.753 ns (953 endpoints); R21: -3.628 ns routed with no repair (TNS -538 ns); R20E: -2.804 ns after the ECO stage (TNS -473 ns; `u_dec_hlift`, 839 endpoints); R20: -4.552 ns routed with no repair (TNS -755 ns; `u_dec_hlift`, 1,022 endpoints), -5.782 ns on global routes with the fitted estimates; R17: -2.718 ns on global routes, -5.432 ns routed with no repair (`u_mbist` read comparison; `u_dec_hlift` -3.913 ns on 1,701 endpoints), -8.394 ns after the ECO stage (R17E, `u_dec_hlift`, 1,739 endpoints); R16: -0.848 ns placed, -1.327 ns after the tree, -2.938 ns on global routes, -5.485 ns routed; R17E sign-off: -8.370 ns (2,022 endpoints; typical -2.985 ns); R14E sign-off: -11.109 ns (2,462 endpoints); R10E: -8.584 ns | R26E sign-off, R26, R26E, R24E, R25E, R23E, R22E, R21, R20E, R20, R17, R17E and R16 stages, R25E, R23E, R22E, R20E, R17E, R14E and R10E sign-off |
+| hold, slow and fast corners | 0 | R26E sign-off: -0.011 ns fast from port `scan_in[12]` (one endpoint); R26E: +0.164 and +0.011 ns after the ECO stage (94 hold buffers); R25E sign-off: -0.023 ns typical (`scan_in[12]`), -0.087 ns fast on 6 SRAM inputs of `u_dec_line3`; R23E sign-off: -0.087 ns fast on one SRAM input of `u_dec_line3`; R22E sign-off: -0.022 ns typical, -0.070 ns fast (5 endpoints); R23 on global routes: -0.098 and -0.248 ns (R21: -0.563 and -0.673 ns, TNS -357 ns fast), after the macro clock advance was measured again; R20E sign-off: -0.226 ns typical, -0.291 ns fast on 6 SRAM inputs of `u_dec_line3`; R20E: +0.142 and -0.031 ns (TNS -0.078 ns) after the ECO stage; R20 routed with no repair: -0.367 and -0.430 ns (SRAM inputs); R17E sign-off: met at every corner in every mode; R17E: +0.051 and +0.024 ns after the ECO stage; R17: +0.044 and -0.019 ns routed with no repair; R16: +0.080 and +0.025 ns after the tree; R14E sign-off: met and -0.112 ns (44 endpoints); R10E: met and -0.008 ns | R26E sign-off and ECO stage, R25E, R23E and R22E sign-off, R23 and R21 global route, R20E ECO stage, R20 route, R17E sign-off and ECO stage, R17 route, R16 clock tree, R14E and R10E sign-off |
+| slew and capacitance limits, every corner | no pin over | R26E: 67 slew and 60 capacitance misses at the slow corner; R25E: 85 slew and 58 capacitance misses at the slow corner (`u_enc_payload/_1877_/A` 5.287 ns; `u_enc_pay1/read_data[7]` 980.9 fF); R26E: 102 and 64 after the ECO stage; R23E: 94 and 81; R20E: 150 and 79 | R26E, R25E and R23E sign-off (electrical), R26E ECO stage, R20E sign-off |
 | macro clock advance | at least 1.14 ns slow, 0.52 ns fast (from the Liberty) | on global routes, after delay cells were stepped down: at least 1.664 ns and 0.553 ns (R26; before: 0.590 and -0.192 ns), 1.909 ns and 0.558 ns (R23; before: 0.492 and -0.208 ns), 1.849 and 0.642 ns (R22; before: 0.010 and -0.541 ns); after the tree: 1.796 ns, 0.570 ns (R15 and R16, with the macro branch's buffers 200 um apart); R14: 1.614 ns, 0.478 ns | R26, R23 and R22 global route, R15 and R16 clock tree, R14 |
 | street mouths | at most 80% of the adjusted Metal2 and Metal4 tracks | every mouth within; the payload street's south mouth 438 nets against 441 (R15, R16; R14: 468) | `make check-floorplan` on R15 and R16 |
-| router violations, shorts | 0 | sign-off's routing check on R25E: one Metal2 short (`enc_line_read_data[1]` with `[29]` in `u_enc_line0`'s street), nothing at the south-edge pins; R25's router: 2 after the ECO, 3 at the start of the cleanup stage, 1 after it; R24E: 53 after the ECO; R26: 67 routed, 69 after the ECO (Metal5 shorts at the foot of the decoder macros); sign-off's routing check on R23E: 16 Metal5 shorts (15 pairs, over the decoder line and coefficient macros) and 6 Metal2 spacing markers at south-edge pins; R23E's router: 76 after the ECO, 157 after three antenna rounds (R22E: 90 and 276); R23: 25; R21: 17 (8 Metal2 spacing at edge pins, 9 Metal5 shorts); R20: 6 after 13 iterations (4 Metal2 spacing at edge pins, 2 Metal5 shorts), none with a supply; R17: 445 after 13 iterations (302 Metal5 shorts; 179 over `u_enc_pay0`, 111 over the decoder line macros, 148 in the logic area), none with a supply; R16: 769; R15: 688; R14: 1,917; R10: 4,379; sign-off's routing check on R20E: one Metal5 short; on R17E: 287 shorts, 561 markers, 374 of them under `u_enc_pay0`; R14E: 1,247 shorts, 1,852 markers; R1: 99,759 after 5 iterations | R25, R24E, R26, R23E, R22E, R23, R21, R20, R17, R16, R15, R14 and R10 route stage, R25E, R23E, R20E, R17E and R14E sign-off, R1 |
-| antenna | no violation | R25E: 6 nets after three rounds and the cleanup (`dec_line_read_data[226]` on Metal2 at a scan-data pin, ratio 333.54 against 200; a tie net at 200.71); R23E: 5 nets after three rounds (tie nets to reset pins, ratio up to 392 against 200); R22E: 1; R20E: none after three antenna rounds (1,254, 53 and 3 nets; 2,115 diodes); R17E: 72 after one round | R25E, R23E, R22E, R20E and R17E sign-off |
-| static drop, five taps a rail | at most 1.6% | 1.316% VDD, 1.542% VSS (R25E); 1.373% VDD, 1.546% VSS (R23E); 1.317% VDD, 1.548% VSS (R20E); 1.345% and 1.534% (R17E, with the taps of the power stage's report); 1.23% and 1.39% with the one-row SRAM stacks (R14E); R1: 20.0% and 21.3% | R25E, R23E and R20E sign-off (ir), R17E sign-off (`--only ir`), R14E sign-off (ir) |
-| DRC, LVS | no marker, clean | R25E: DRC none but TM2.c, LVS one short (the routing check's Metal2 short, no supply in it); R23E: DRC 5 M2.b markers at south-edge pins and TM2.c, LVS one short (three nets over `u_dec_coef0`); R20E: DRC none but TM2.c, the chip's (R17E: 43 markers; R1: 10,280); LVS: one short, no supply in it (R17E: 43 shorts, VDD and VSS among them) | R25E, R23E, R20E and R17E sign-off (drc, lvs) |
+| router violations, shorts | 0 | sign-off's routing check on R26E: 5 Metal5 shorts at the foot of `u_dec_line3`; R26's router: 67 routed, 69 after the ECO, 35 at the start of the cleanup stage, 5 after it; sign-off's routing check on R25E: one Metal2 short (`enc_line_read_data[1]` with `[29]` in `u_enc_line0`'s street), nothing at the south-edge pins; R25's router: 2 after the ECO, 3 at the start of the cleanup stage, 1 after it; R24E: 53 after the ECO; R26: 67 routed, 69 after the ECO (Metal5 shorts at the foot of the decoder macros); sign-off's routing check on R23E: 16 Metal5 shorts (15 pairs, over the decoder line and coefficient macros) and 6 Metal2 spacing markers at south-edge pins; R23E's router: 76 after the ECO, 157 after three antenna rounds (R22E: 90 and 276); R23: 25; R21: 17 (8 Metal2 spacing at edge pins, 9 Metal5 shorts); R20: 6 after 13 iterations (4 Metal2 spacing at edge pins, 2 Metal5 shorts), none with a supply; R17: 445 after 13 iterations (302 Metal5 shorts; 179 over `u_enc_pay0`, 111 over the decoder line macros, 148 in the logic area), none with a supply; R16: 769; R15: 688; R14: 1,917; R10: 4,379; sign-off's routing check on R20E: one Metal5 short; on R17E: 287 shorts, 561 markers, 374 of them under `u_enc_pay0`; R14E: 1,247 shorts, 1,852 markers; R1: 99,759 after 5 iterations | R26E sign-off, R25, R24E, R26, R23E, R22E, R23, R21, R20, R17, R16, R15, R14 and R10 route stage, R25E, R23E, R20E, R17E and R14E sign-off, R1 |
+| antenna | no violation | R26E: 2 nets (ratio 335.15 and 240.79 against 200); R25E: 6 nets after three rounds and the cleanup (`dec_line_read_data[226]` on Metal2 at a scan-data pin, ratio 333.54 against 200; a tie net at 200.71); R23E: 5 nets after three rounds (tie nets to reset pins, ratio up to 392 against 200); R22E: 1; R20E: none after three antenna rounds (1,254, 53 and 3 nets; 2,115 diodes); R17E: 72 after one round | R26E, R25E, R23E, R22E, R20E and R17E sign-off |
+| static drop, five taps a rail | at most 1.6% | 1.294% VDD, 1.413% VSS (R26E); 1.316% VDD, 1.542% VSS (R25E); 1.373% VDD, 1.546% VSS (R23E); 1.317% VDD, 1.548% VSS (R20E); 1.345% and 1.534% (R17E, with the taps of the power stage's report); 1.23% and 1.39% with the one-row SRAM stacks (R14E); R1: 20.0% and 21.3% | R26E, R25E, R23E and R20E sign-off (ir), R17E sign-off (`--only ir`), R14E sign-off (ir) |
+| DRC, LVS | no marker, clean | R26E: DRC none but TM2.c, LVS 2 shorts (the routing check's Metal5 shorts, no supply in them); R25E: DRC none but TM2.c, LVS one short (the routing check's Metal2 short, no supply in it); R23E: DRC 5 M2.b markers at south-edge pins and TM2.c, LVS one short (three nets over `u_dec_coef0`); R20E: DRC none but TM2.c, the chip's (R17E: 43 markers; R1: 10,280); LVS: one short, no supply in it (R17E: 43 shorts, VDD and VSS among them) | R26E, R25E, R23E, R20E and R17E sign-off (drc, lvs) |
 | density after fill | every layer and window | every rule passes but TM2.c, which is the chip's (see below) | R17E, R14E and R10E sign-off (drc, the kit's density deck); `make density-check` on R1 |
-| clock-pin slew, typical corner | at most 150 ps | passes on R25E; R23E: 570.23 ps on 5 pins (a leaf net laid 2,374 um for a 402 um half perimeter in `u_dec_line0`'s street); passes on R20E and R17E (R14E: 214.63 ps on 8 pins) | R25E, R23E, R20E and R17E sign-off (clocks) |
-| logic checks on the final netlist | pass | equiv, rtl, structure, crossings pass on R25E, R23E, R20E and R17E (equiv, structure and crossings on R22E); gatesim passed on R14E and did not run since | R25E, R20E, R17E and R14E sign-off |
+| clock-pin slew, typical corner | at most 150 ps | passes on R26E and R25E; R23E: 570.23 ps on 5 pins (a leaf net laid 2,374 um for a 402 um half perimeter in `u_dec_line0`'s street); passes on R20E and R17E (R14E: 214.63 ps on 8 pins) | R26E, R25E, R23E, R20E and R17E sign-off (clocks) |
+| logic checks on the final netlist | pass | equiv, rtl, structure, crossings pass on R26E, R25E, R23E, R20E and R17E (equiv, structure and crossings on R22E); gatesim passed on R14E and did not run since | R26E, R25E, R20E, R17E and R14E sign-off |
 | scan shift and capture, BIST, four-state run | pass | shift: 16 chains, 18,814 flops, no mismatch; capture: 8 patterns, 137,832 chain bits and 2,664 output bits, no mismatch; BIST with a stuck-at and a coupling fault per macro size sets only that macro's bit; four-state run passes (their bad-input cases last ran on R1's netlist) | own checks on R14E's final netlist (R10E: the same results) |
 | decap, spares | at least 5%; about 2% with a group within 150 um | 5.50%; 2,070 spare gates in 230 groups, 1.94%, 285 logic cells without a group within 150 um (R14E; R10E: 5.42%, 1.76%, 96 cells) | own checks on R14E's final database |
 | encoder cycles a precinct | at most 473 (requirements: 320) | 383.5 | bench `test=workload` |
@@ -137,28 +137,22 @@ Closed:
 
 Open (each a row of `signoff/pending` unless noted):
 
-- Routing and LVS: one Metal2 short on R25E, between two read-data nets at
-  neighbouring cells in `u_enc_line0`'s densely packed street (the same
-  place held Metal2 markers after the antenna rounds of R22 and R23); the
-  cleanup stage's 30 iterations did not clear it. R26 (the flow of main)
-  had 69 Metal5 shorts after its ECO, at the foot of the decoder line and
-  coefficient macros where read-data nets cross the macros on Metal5; its
-  antenna rounds ended at 270, and its cleanup and sign-off had not run
-  when this was written. Antenna rounds still add router violations.
-- Antennas: six nets on R25E (read-data nets at scan-data pins and tie nets
-  to reset pins), five on R23E; the rounds leave them.
-- Slack and electrical limits: on R25E setup -2.769 ns (`u_dec_hlift`),
-  output setup -0.139 ns on 5 ports, hold -0.087 ns on 6 SRAM inputs,
-  `scan_shift` recovery -0.118 ns from `core_rst_n`, 85 slew and 58
-  capacitance misses. On R26E (timing-driven placement) setup after the
-  ECO is -0.785 ns, set by the BIST background chains. A tree by place for
-  those nets (probe R29) cleared them on global routes (-1.804 ns, TNS -14
-  ns, against -4.767 and -109 ns) but raised overflow from 2,121 to 5,346,
-  because legalization put the tree buffers at the streets' feet; it is
-  not in main's flow. The clock-pin
-  slew of R23E (a leaf buffer at a street's foot) does not recur on R25E.
-- Parasitics: one spare tie-low net with partial parasitics on R23E, as on
-  R17E and R1 (cause not traced); R25E passes.
+- Routing and LVS: on R26E (main's flow) 5 Metal5 shorts at the foot of
+  `u_dec_line3`'s macro, where read-data and tie nets cross the macro among
+  its own nets (2 shorts in LVS); the cleanup stage took 35 to 5 there. On
+  R25E one Metal2 short in `u_enc_line0`'s full street. Antenna rounds
+  still add router violations (R26: 69 after the ECO, 270 at the end of
+  the rounds by the router's count, 35 at a fresh check).
+- Antennas: two nets on R26E (a net to a scan-data pin, a tie net to a
+  reset pin), six on R25E; the rounds leave them.
+- Slack and electrical limits on R26E: setup -0.296 ns on 16 endpoints,
+  each wrapper's BIST background bit to its SRAM's `A_BIST_DIN` pins,
+  which the timing-driven placer buffered as a chain along the macro edge;
+  hold -0.011 ns from port `scan_in[12]`; 67 slew and 60 capacitance
+  misses. A tree by place for those nets (probe R29) cleared them on
+  global routes (-1.804 ns, TNS -14 ns, against -4.767 and -109 ns) but
+  raised overflow from 2,121 to 5,346, because legalization put the tree
+  buffers at the streets' full feet; it is not in main's flow.
 - The place stage's setup repair builds chains of single-load buffers
   (62 `rebuffer` cells in series on R15's worst path); the second repair
   pass after legalization recovers most of what legalization costs them,
