@@ -470,7 +470,7 @@ global router's total after its congestion iterations.
      - -8.4 after the ECO, -3.7 after the cleanup stage
      - +0.164 / +0.011 after the ECO, +0.165 / +0.012 after the cleanup stage
      - not run
-     - 69 router violations after the ECO (Metal5 shorts at the foot of the decoder macros), 35 at the start of the cleanup stage, 5 after it; 2 antenna nets
+     - 69 router violations after the ECO (Metal5 shorts at the foot of the decoder macros), 35 at the start of the cleanup stage, 5 after it; 2 antenna nets; sign-off: 5 Metal5 shorts, LVS 2 shorts, DRC TM2.c only, setup -0.296 ns (16 endpoints), hold -0.011 ns
      - 82,924 / not read
      - 3,530 x 2,211
 

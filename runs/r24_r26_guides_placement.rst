@@ -297,3 +297,35 @@ Timing after the cleanup stage (``5_5_cleanup_timing.txt``): setup
 ``A_BIST_DIN[56]``, 8 endpoints; ``u_dec_line1`` -0.167 ns; the
 ``rd_rvalid`` port to ``u_dec_axi_read`` -0.054 ns), hold +0.165 ns slow and
 +0.012 ns fast.
+
+Sign-off on R26E
+----------------
+
+``signoff run --only layout,decks,timing,logic -j 6`` on R26's filled GDS
+and final database (2,084 s, alone on the machine but for R29's global
+route and a CI clone; function and project checks not run): SIGNOFF FAIL.
+
+::
+
+    OPEN  routing      5 Metal5 shorts at the foot of u_dec_line3: net36396 to
+          u_dec_line3/net38886 at 2883.380 1492.680 um, net36396 to net38891,
+          net36392 to net38891 and to net38886, tie_sg13g2_tiehi_1702_net to net38884
+    OPEN  lvs          2 shorts, the same nets, no supply
+    OPEN  antenna      2 nets: u_enc_pay0/net54454 at bist_address_q[6]/SCD (335.15),
+          tie_sg13g2_tiehi_3011_net at u_enc_line2/bist_address_q[3]/RESET_B (240.79)
+    OPEN  slack        55 of 60 items passed
+          setup/func and mbist/slow: -0.29631 ns, u_dec_line0/bist_background_q to
+          u_dec_line0/u_sram/A_BIST_DIN[56]; 16 endpoints, 3.692 ns in all
+          hold/func, scan_shift, mbist/fast: -0.011176 ns, scan_in[12] to
+          u_enc_axi_write/hold_data[60]/SCD; 1 endpoint
+    OPEN  electrical   67 slew (place39930/A 3.198 ns), 60 capacitance
+          (u_dec_fetch1/read_data[34] 733.3 fF) at the slow corner
+    FAIL  drc          TM2.c (tool: row) and the stale M2.b row
+    FAIL  parasitics   only the stale row: nothing fails under it
+    FAIL  clocks       only the stale slew row: nothing fails under it
+    PASS  size, placement, structure, equiv, crossings, grid, macros, power,
+          corners, rtl, ir, exceptions, constrained, sdc
+          ir: 1.2938 % VDD, 1.4132 % VSS (at most 1.6)
+
+The three stale rows are removed. Output setup and recovery, which R25E
+and R23E missed, are met.
