@@ -302,8 +302,8 @@ Sign-off on R26E
 ----------------
 
 ``signoff run --only layout,decks,timing,logic -j 6`` on R26's filled GDS
-and final database (2,084 s, alone on the machine but for R29's global
-route and a CI clone; function and project checks not run): SIGNOFF FAIL.
+and final database (2,084 s, beside a CI clone for its first minutes;
+function and project checks not run): SIGNOFF FAIL.
 
 ::
 
