@@ -329,3 +329,15 @@ function and project checks not run): SIGNOFF FAIL.
 
 The three stale rows are removed. Output setup and recovery, which R25E
 and R23E missed, are met.
+
+The south-edge pin notch (read, not fixed)
+------------------------------------------
+
+R23E's five M2.b markers at south-edge signal pins (``out_tdata[0]`` and
+four more) were read on R23E's routed nets: the pin is 0.26 um wide on the
+track of a 0.20 um wire, and where the router turns back just above the
+pin's end (``out_tdata[0]``: up to y 1.26 um, over to x 1,787.04 um and
+down to 0.84 um) the pin's 0.03 um overhang beside the wire leaves a
+same-net notch 0.16 um tall. Neither R25E nor R26E has such a marker, so
+the row is gone, but nothing prevents it: a 0.20 um pin on the track would,
+and the floorplan stage owns the pins.
