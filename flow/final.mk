@@ -7,8 +7,18 @@
 ECO_ROUTE_ITERATIONS ?= 10
 ECO_ANTENNA_ROUNDS ?= 3
 ECO_CLEANUP_ITERATIONS ?= 30
+TUNE_ROUTE_ITERATIONS ?= 30
+TUNE_ANTENNA_ROUNDS ?= 3
+TUNE_BOX_PASSES ?= 2
+# Old cells within this reach (um) of a new or resized cell may move in the
+# first tuning stage's legalization. With 15 um (R26T', stopped) the stage
+# moved 981 old cells, laid 5,719 nets again and was still at 53 router
+# violations after its first route; with 0.001 um, which frees only cells at
+# a new cell's own origin (5 on R30T), it laid 4,388 and ended that route
+# with none.
+TUNE_UNLOCK_UM ?= 0.001
 
-.PHONY: antenna cleanup
+.PHONY: antenna cleanup tune tune2
 
 eco: route
 	$(STAGE) $(FLOW_BUILD)/5_3_eco_extract.sha256 $(FLOW_BUILD)/5_3_eco_before_slow.spef \
@@ -35,6 +45,15 @@ cleanup: antenna
 	  ECO_CLEANUP_ITERATIONS=$(ECO_CLEANUP_ITERATIONS) \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_5_cleanup.log flow/cleanup.tcl
 
+# One more, smaller repair round on the cleanup stage's routed database
+# (see flow/tune.tcl).
+tune: cleanup
+	$(STAGE) $(FLOW_BUILD)/5_6_tune.sha256 $(FLOW_BUILD)/5_6_tune.odb \
+	  $(FLOW_BUILD)/5_5_cleanup.sha256 flow/setup.tcl flow/layer_rc.tcl flow/tune.tcl flow/eco_guides.tcl flow/extract.tcl flow/report.tcl $(SDC_FILES) -- \
+	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
+	  TUNE_ROUTE_ITERATIONS=$(TUNE_ROUTE_ITERATIONS) TUNE_ANTENNA_ROUNDS=$(TUNE_ANTENNA_ROUNDS) TUNE_BOX_PASSES=$(TUNE_BOX_PASSES) TUNE_UNLOCK_UM=$(TUNE_UNLOCK_UM) \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_6_tune.log flow/tune.tcl
+
 # FINAL STAGE AND GDS
 .PHONY: final gds density-check density-check-bad stream-check-bad
 
@@ -46,10 +65,20 @@ STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.
               $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 STREAM_TECH := $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map
 
-final: cleanup
+# The same round once more on the first tuning stage's database, with nets
+# that still break an antenna rule laid above the layer they break (see
+# flow/tune2.tcl).
+tune2: tune
+	$(STAGE) $(FLOW_BUILD)/5_7_tune2.sha256 $(FLOW_BUILD)/5_7_tune2.odb \
+	  $(FLOW_BUILD)/5_6_tune.sha256 flow/setup.tcl flow/layer_rc.tcl flow/tune2.tcl flow/tune_lib.tcl flow/eco_guides.tcl flow/extract.tcl flow/report.tcl $(SDC_FILES) -- \
+	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
+	  TUNE_ROUTE_ITERATIONS=$(TUNE_ROUTE_ITERATIONS) TUNE_ANTENNA_ROUNDS=$(TUNE_ANTENNA_ROUNDS) TUNE_BOX_PASSES=$(TUNE_BOX_PASSES) \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_7_tune2.log flow/tune2.tcl
+
+final: tune2
 	$(STAGE) $(FLOW_BUILD)/6_final.sha256 $(FLOW_BUILD)/6_final.v \
-	  $(FLOW_BUILD)/5_5_cleanup.sha256 flow/setup.tcl flow/layer_rc.tcl flow/final.tcl $(SDC_FILES) -- \
-	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" ROUTED_STAGE=5_5_cleanup \
+	  $(FLOW_BUILD)/5_7_tune2.sha256 flow/setup.tcl flow/layer_rc.tcl flow/final.tcl $(SDC_FILES) -- \
+	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" ROUTED_STAGE=5_7_tune2 \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
 
 # stream(DEF, LEF files, GDS files, output)

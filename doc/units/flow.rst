@@ -4,11 +4,11 @@ Implementation flow
 The block is synthesized by OpenROAD-flow-scripts and then taken through our
 own OpenROAD stages: floorplan, scan flops, power grid, placement, clock tree,
 spare gates, global route, detailed route, post-route ECO, antenna repair,
-router cleanup and the final stage. Each
+router cleanup, two smaller repair rounds (tuning) and the final stage. Each
 stage starts from the database of the stage before it and writes its own
 under ``build/bixbyite_wfs/``. The make targets are ``synth``,
 ``floorplan``, ``scan``, ``power``, ``place``, ``cts``, ``spares``,
-``groute``, ``route``, ``eco``, ``antenna``, ``cleanup``, ``final`` and ``gds``, each
+``groute``, ``route``, ``eco``, ``antenna``, ``cleanup``, ``tune``, ``tune2``, ``final`` and ``gds``, each
 depending on the one before.
 
 .. list-table::
@@ -663,6 +663,33 @@ Detailed route and post-route stages
      - where the router's own check finds violations, detailed route again
        for ``ECO_CLEANUP_ITERATIONS`` (30) iterations, which the ten of the
        ECO and antenna stages never reach; extraction and timing
+   * - ``tune``
+     - ``flow/tune.tcl``, ``eco_guides.tcl``
+     - ``5_6_tune.odb``
+     - on the cleanup stage's extracted parasitics: a tie cell of its own
+       beside each load farther than 40 um from its tie, for tie nets that
+       break an antenna rule; ``repair_design`` with 15% slew and
+       capacitance margins, setup repair with a 0.10 ns margin and hold
+       repair with 0.05 ns; a buffer beside each macro input pin over
+       0.52 ns and a strong buffer beside each driver over its capacitance
+       limit or driving a cell input over its slew limit (extracted
+       parasitics); legalization in which old cells within
+       ``TUNE_UNLOCK_UM`` (0.001 um, only cells at a new cell's origin) of
+       a new or resized cell may move;
+       incremental global route of every touched net and of every net in a
+       remaining router violation, guides as in the ECO, detailed route
+       (``TUNE_ROUTE_ITERATIONS``, 30), antenna rounds
+       (``TUNE_ANTENNA_ROUNDS``, 3), box guides and routing again for nets
+       still in a router violation (``TUNE_BOX_PASSES``, 2), extraction and
+       timing
+   * - ``tune2``
+     - ``flow/tune2.tcl``, ``tune_lib.tcl``
+     - ``5_7_tune2.odb``
+     - the same repair once more on the first tuning stage's database, old
+       cells locked; nets that still break an antenna rule are laid above
+       the layer they break (guides there, every layer only over their
+       pins' gcells), before and after three antenna rounds; extraction and
+       timing
    * - ``final``, ``gds``
      - ``flow/final.tcl``, ``stream.py``, ``fill.py``
      - ``6_final.odb``, ``6_final.gds``
@@ -706,6 +733,35 @@ reached there. The cleanup stage routes again for up to 30 iterations where
 violations remain: on R23E's antenna database (own probe) 157 violations
 became 4 in 25 minutes, the four being the Metal5 shorts of one box-guided
 net across ``u_dec_line3``.
+
+The tuning stage is one more, smaller repair round on the cleanup stage's
+routed database, with its extracted parasitics. On R26E the ECO's repair
+had met setup on its own estimate (+0.057 ns) and read -0.785 ns once
+routed; after the antenna rounds and the cleanup, 67 slew and 60
+capacitance misses, two antenna nets (one a tie net that ran the height of
+a street, since ``flow/ties.tcl`` groups loads by 20 um columns) and five
+Metal5 shorts at the foot of ``u_dec_line3`` were left. The stage repairs
+with margins, splits the far loads of antenna tie nets onto tie cells of
+their own, and lays the nets of the remaining router violations again
+inside box guides off the macros: laid again from a fresh global route
+alone, the same nets met at the same place (first try on R26E: four shorts
+after 30 iterations). ``repair_design`` judges a wire by its own estimate
+from the cells' places, which put a macro data pin 1,078 um from its driver
+well under its limit while the extracted net read 0.93 ns against 0.60 ns
+(``u_dec_line0/u_sram/A_DIN[57]``); so, on the extracted parasitics, each
+macro input pin over 0.52 ns at the slow corner gets a buffer of its own
+beside it, and each driver over its capacitance limit, or driving a cell
+input over its slew limit, gets a strong buffer beside it for its far
+loads. Nets still in a router violation after the antenna rounds get box
+guides and are routed again, at most ``TUNE_BOX_PASSES`` (2) times. On
+R30T (run record ``r30_tuning.rst``) the first round left no router
+violation, setup met in sign-off, one hold miss of -0.042 ns, 4 slew and
+4 capacitance misses, and one antenna net that six diode rounds had not
+moved, a scan-data net whose Metal2 run to a flop's SCD pin reached its
+diodes only through Metal3. The second round repairs once more and lays
+such a net on the layers above the one it breaks, every layer staying open
+only over its pins' gcells; after R30T2's first route that net no longer
+broke the rule.
 
 Clock tree and global route results
 -----------------------------------
