@@ -305,50 +305,50 @@ Figures of the handed-off run
 
 .. note::
 
-   These are the figures of run R1, which is not signed off (see the
-   README). The floorplan is being rebuilt, so pin positions, taps, chain
-   lengths and every timing figure will change with the next released run,
-   and this table will be replaced by that run's.
+   These are the figures of run R30T2 (R21's netlist and floorplan with
+   the flow of main through the second tuning stage), which is not signed
+   off (see the README). The hand-off views were not built from it
+   (``make views`` not run), so the rows that come from the views, the
+   netlist counts and the clock tree latencies of the timing model, are
+   not given here; R1's, the last built, no longer describe the layout.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - run R1
+     - run R30T2
      - source
    * - outline
      - 3,530.40 x 2,211.30 um
-     - ``make views``, LEF
+     - final database
    * - signal pins
-     - 579, centres from x = 34.08 to 2,880.96 um on the south edge
-     - ``bixbyite_wfs_pins.txt``
+     - 579 on the south edge in the pin order file's order, Metal2 and
+       Metal4, 2.4 um or more apart
+     - ``make check-floorplan-final``
    * - supply taps
      - five a rail, 15 x 15 um on TopMetal1
-     - LEF
-   * - netlist
-     - 109,490 instances without fill and decap, 107,144 signal nets
-     - ``make check-views``
+     - power stage's tap report
+   * - utilization
+     - 57.5% of the core (the floorplan check's range is 48% to 56%)
+     - ``make check-floorplan-final``
    * - scan chains
-     - 15 of 1,279 or 1,280 flops and chain 15 of 373; 19,563 flops on
-       chains, every clocked flop, 18 of them synchronizer stages; 230
-       spare flops off the chains
-     - ``make scan-capture-sim``
+     - 16: 15 of 1,229 or 1,230 flops and one of 373, 18,814 scan flops
+     - ``make scan-sim``
    * - scan capture on the final netlist
-     - 8 patterns, 15,360 shift pulses and 15 capture pulses on each
-       clock; no mismatch in 145,547 compared bits (10,957 masked behind the
-       macros) and 2,664 output bits
+     - 8 patterns, 14,760 shift pulses and 15 capture pulses; no mismatch
+       in 137,615 compared chain bits (12,897 masked behind the macros) and
+       2,664 output bits
      - ``make scan-capture-sim``
    * - memory BIST on the final netlist
      - passes with no fault; a stuck-at and a coupling fault in one 512x64
        and one 256x64 macro each set only that macro's bit; 45.5 us from the
        start write to the done read, polling included
      - ``make bist-sim``
-   * - ``core_clk`` tree latency in the model, min to max
-     - 3.04 to 5.09 ns slow, 1.98 to 3.30 ns typical, 1.34 to 2.26 ns fast
-     - Liberty
-   * - ``reg_clk`` tree latency in the model, min to max
-     - 0.62 to 0.78 ns slow, 0.40 to 0.50 ns typical, 0.28 to 0.34 ns fast
-     - Liberty
+   * - decap, spares
+     - decap 5.43% of the standard-cell area; 1,998 spare gates in 222
+       groups, 1.63% of 122,558 logic cells, 100 logic cells without a
+       group within 150 um
+     - ``make check-decap``, ``make check-spares``
    * - setup and hold in sign-off
-     - setup -4.897 ns slow, hold -0.688 ns slow and -0.438 ns fast
-     - R1 sign-off, open
+     - setup met at every corner in every mode (+0.117 ns), hold met (+0.033 ns)
+     - R30T2 sign-off

@@ -473,6 +473,46 @@ global router's total after its congestion iterations.
      - 69 router violations after the ECO (Metal5 shorts at the foot of the decoder macros), 35 at the start of the cleanup stage, 5 after it; 2 antenna nets; sign-off: 5 Metal5 shorts, LVS 2 shorts, DRC TM2.c only, setup -0.296 ns (16 endpoints), hold -0.011 ns
      - 82,924 / not read
      - 3,530 x 2,211
+   * - R26T
+     - a2fe7ef
+     - R26's cleanup database through the first version of the tuning stage (old cells within 15 um free, no buffers at long nets' ends)
+     - -0.159
+     - -0.228
+     - +0.103 / +0.036
+     - not run
+     - 1 router violation (Metal5 short at ``u_dec_coef1``'s foot), 3 antenna nets, 62 slew and 36 capacitance misses
+     - 82,924 / not read
+     - 3,530 x 2,211
+   * - R26U
+     - a2fe7ef
+     - R26's cleanup database, tuning stage of 4aadede with old cells within 15 um free; stopped in its first antenna round
+     - not read
+     - not read
+     - not read
+     - not run
+     - first route still at 53 router violations after its iterations; 5,719 nets laid again
+     - 82,924 / not read
+     - 3,530 x 2,211
+   * - R30T
+     - a2fe7ef
+     - R26's cleanup database, tuning stage of 4aadede (old cells locked but at a new cell's origin), final stage and filled GDS (branch r30)
+     - -0.077 (``rd_rvalid`` to ``u_dec_axi_read``); sign-off: +0.117
+     - -0.077
+     - +0.161 / -0.042
+     - not run
+     - 0 router violations, 1 antenna net, 4 slew and 4 capacitance misses; sign-off: no short, LVS clean, DRC TM2.c only, hold -0.042 ns (one endpoint), 1 antenna net, 3 + 4 electrical misses at the slow corner
+     - 82,924 / not read
+     - 3,530 x 2,211
+   * - R30T2
+     - a2fe7ef
+     - R30T's database through the second tuning stage (``flow/tune2.tcl``), final stage and filled GDS (branch r30)
+     - -0.047 (``rd_rvalid`` input path); sign-off: +0.117
+     - -0.047
+     - +0.180 / +0.037; sign-off: +0.033
+     - not run
+     - 0 router violations, 0 antenna nets, 0 slew and 1 capacitance miss; sign-off: no short, LVS clean, no antenna net, DRC TM2.c only, one capacitance miss and 11 ports without a buffer
+     - 82,924 / 122,558 logic cells in the spares check
+     - 3,530 x 2,211
 
 P6 differs from P5 only in ``flow/ties.tcl``: a port tied to a constant had
 been moved off the net named after it, so the written netlist drove that
@@ -517,7 +557,9 @@ again on global routes and give detoured ECO nets box guides, on R20's and
 R21's placements (``r22_r23_macro_clock.rst``). R24 and R25 take the
 ECO box guides off the macros on R23's and R22's routed databases, R25 adds
 the router cleanup stage, and R26 places R21's netlist timing driven
-(``r24_r26_guides_placement.rst``).
+(``r24_r26_guides_placement.rst``). R26T, R26U, R30T and R30T2 add the two
+tuning stages after the cleanup stage on R26's database
+(``r30_tuning.rst``).
 
 Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 ``p5_setup_repair.rst``, ``p6_signoff_checks.rst``, ``cts7_groute.rst``,
@@ -526,4 +568,5 @@ Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 VDD-to-VSS short), ``r10_route.rst``, ``r10e_eco.rst``, ``r11_low_pairs_raised.rst``,
 ``r13_r14_seeds_and_stacks.rst``, ``r14e_r15_band_order.rst``,
 ``r17_metal3_guides.rst``, ``r19_wire_estimates.rst``,
-``r22_r23_macro_clock.rst``, ``r24_r26_guides_placement.rst``.
+``r22_r23_macro_clock.rst``, ``r24_r26_guides_placement.rst``,
+``r30_tuning.rst``.

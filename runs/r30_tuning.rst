@@ -165,4 +165,45 @@ buffers, no tie split), legalizes with every old cell locked (7 cells more
 than 50 um, 116.5 um at most), lays 2,176 nets again, and gives the
 antenna net left after R30T's rounds guides above the layer it breaks:
 ``u_enc_pay0/net54454`` on Metal3 to Metal5 outside its pins' gcells. The
-first route ended with no violation; its antenna check found 17 nets.
+first route ended with no violation; its antenna check found 17 nets (not
+``net54454``), and two diode rounds took them to 3 and then none, with no
+router violation. The stage ran 4,125 s, beside R30T's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (the stage's own extraction)
+     - before (R30T)
+     - after R30T2
+   * - setup WNS, slow
+     - -0.077 ns
+     - -0.047 ns (``rd_rvalid`` input path)
+   * - hold WNS, slow / fast
+     - +0.161 / -0.042 ns
+     - +0.180 / +0.037 ns
+   * - slew / capacitance misses
+     - 4 / 4
+     - 0 / 1
+   * - router violations / antenna nets
+     - 0 / 1
+     - 0 / 0
+
+Sign-off on R30T2's filled GDS (same command, branch r30 with main's
+pending file): setup met everywhere (+0.117 ns; the flow's -0.047 ns input
+path is met there), hold met (+0.033 ns), routing and LVS clean, no antenna
+net, drop 1.294% VDD and 1.413% VSS, clocks and parasitics pass. Open:
+DRC's TM2.c (the chip's) and electrical, one capacitance miss
+(``u_dec_line3/u_sram/A_DOUT[36]``, 76.85 fF slow and 69.08 fF typical
+against 64 fF) and 11 ports that meet a cell with no buffer between. The
+verdict line read SIGNOFF FAIL because the pending file still held R26E's
+routing, antenna, lvs and slack rows, under which nothing failed; they are
+removed.
+
+Own checks on R30T2's final database and netlist (branch r30): floorplan
+check fails on utilization only (57.5% against 48% to 56%; every mouth
+within budget, 16 chains); spares fail (1.63% of 122,558 logic cells, 100
+cells without a group within 150 um); decap 5.43% passes; scan shift, scan
+capture (8 patterns, 137,615 chain bits and 2,664 output bits, no
+mismatch), BIST on the netlist with four planted faults, and the four-state
+run pass. Their bad-input cases, the density check and the views were not
+run on R30T2.
