@@ -306,11 +306,10 @@ Figures of the handed-off run
 .. note::
 
    These are the figures of run R30T2 (R21's netlist and floorplan with
-   the flow of main through the second tuning stage), which is not signed
-   off (see the README). The hand-off views were not built from it
-   (``make views`` not run), so the rows that come from the views, the
-   netlist counts and the clock tree latencies of the timing model, are
-   not given here; R1's, the last built, no longer describe the layout.
+   the flow of main through the second tuning stage, branch r30), which is
+   not signed off (see the README). ``make check-views`` built the
+   hand-off views from its final database and passed; the clock tree
+   latencies of the timing model were not read from them here.
 
 .. list-table::
    :header-rows: 1
@@ -323,8 +322,13 @@ Figures of the handed-off run
      - final database
    * - signal pins
      - 579 on the south edge in the pin order file's order, Metal2 and
-       Metal4, 2.4 um or more apart
-     - ``make check-floorplan-final``
+       Metal4, 2.4 um or more apart, centres from x = 249.12 to 3,493.92 um
+     - ``make check-floorplan-final``, ``bixbyite_wfs_pins.txt``
+   * - netlist
+     - 125,238 instances, 120,529 signal nets (database); LEF with 581
+       pins; Liberty at three corners, 26 arcs compared with the block's own
+       timing at each
+     - ``make check-views``
    * - supply taps
      - five a rail, 15 x 15 um on TopMetal1
      - power stage's tap report

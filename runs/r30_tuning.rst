@@ -205,5 +205,12 @@ within budget, 16 chains); spares fail (1.63% of 122,558 logic cells, 100
 cells without a group within 150 um); decap 5.43% passes; scan shift, scan
 capture (8 patterns, 137,615 chain bits and 2,664 output bits, no
 mismatch), BIST on the netlist with four planted faults, and the four-state
-run pass. Their bad-input cases, the density check and the views were not
-run on R30T2.
+run pass. ``make check-views`` then built the hand-off views from R30T2's
+final database and passed (database 579 pins, 125,238 instances, 120,529
+nets, 10 taps; LEF 581 pins; Liberty at three corners, 26 arcs compared at
+each; SPEF of 120,529 nets; SDC per mode; the filled GDS 3,530.4 x
+2,211.3 um with fill on six metals). The own checks' bad-input cases and
+the density check were not run on R30T2.
+
+A clean clone of 31048c7 ran ``.ci/run`` with an empty HOME and passed in
+1,725 s.

@@ -50,7 +50,11 @@ meet a cell with no buffer between. The run's verdict line read SIGNOFF
 FAIL only because the routing, antenna, lvs and slack rows of R26E were
 still in the pending file it read; they are removed. R30T2 is not yet a
 run of main's checkout from its start: its stages up to the cleanup are
-R26's, built by the same scripts.
+R26's, built by the same scripts. Own checks on R30T2's final database and
+netlist: scan shift and capture, BIST with planted faults, the four-state
+run, decap and the hand-off views (`make check-views`) pass; the floorplan
+check (utilization 57.5%) and the spares check fail, each a pending row;
+their bad-input cases and the density check were not run again.
 
 Earlier rounds, each on a run of its own (`runs/r24_r26_guides_placement.rst`):
 box guides off the macros (adf1ab5), the cleanup stage (c3c1e2e) and
