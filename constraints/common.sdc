@@ -8,10 +8,15 @@ set_clock_uncertainty -setup 1.0 [get_clocks reg_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
 
 # TEST CONTROLS
-# Held constant per mode: 0 in func and mbist, 1 in scan_shift.
+# test_mode is held constant per mode: 0 in func and mbist, 1 in scan_shift.
 set_case_analysis $test_value [get_ports test_mode]
-# Held constant per mode with test_mode, so shift and capture paths are timed apart.
-set_case_analysis $test_value [get_ports scan_en]
+# scan_en is held at 0 in func and mbist. In scan_shift it is left free, so
+# that its fall after the last shift pulse and its rise after the capture
+# pulse are timed from its input delays (scan ports) to every scan flop and
+# clock gate, for setup and hold.
+if {!$test_value} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # PORT ELECTRICAL
 set stream_inputs [get_ports {in_tdata[*] in_tvalid in_tuser in_tlast out_tready}]

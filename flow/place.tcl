@@ -249,6 +249,20 @@ write_stage 3_2_repair
 
 # SCAN CHAINS
 source flow/stitch.tcl
+
+# SCAN INPUT BUFFERS
+# The port buffering above ran before the chains were stitched, so the
+# scan_in ports still drive the first flop of each chain straight. Each gets
+# a buffer beside its pin.
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]]} continue
+  regexp {\[([0-9]+)\]} [$bterm getName] -> index
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$box yMax] / double($dbu) + 5.0}]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [[$bterm getNet] getName] -location [list $x $y] \
+    -buffer_name scan_in_buffer_$index -net_name scan_in_buffered_$index
+}
 estimate_parasitics -placement
 repair_design
 write_stage 3_3_scan

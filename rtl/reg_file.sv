@@ -132,11 +132,15 @@ module reg_file (
   logic        core_running;
   status_t     status_view;
   logic        status_request_sync;
+  logic        status_request_seen;
+  logic        core_reset_released;
   logic        status_ack;
 
   // CORE SIDE STATE
   logic        config_request_sync;
+  logic        config_request_seen;
   logic        config_ack;
+  logic        register_reset_released;
   logic        register_side_running;
   logic        wants_config;
   status_t     status_snapshot;      // no reset, stable while a transfer is open
@@ -165,13 +169,34 @@ module reg_file (
     .q     (status_request_sync)
   );
 
-  // Cleared at once by the core reset pin and released two reg_clk edges after it.
+  // A copy of the core reset, cleared at once by the core reset pin and
+  // released two reg_clk edges after it. Its fall has no relation to
+  // reg_clk, so it feeds only the two stages below, which give the register
+  // side a qualifier that changes in step with reg_clk. The status request
+  // passes three stages, one more than the qualifier after the copy, so a
+  // request that a core reset cuts as it rises reaches the status receiver
+  // no earlier than the qualifier shows the reset.
   sync_2ff u_sync_core_reset (
     .clk   (reg_clk),
     .rst_n (core_rst_n_in),
     .d     (1'b1),
+    .q     (core_reset_released)
+  );
+
+  sync_2ff u_sync_core_running (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (core_reset_released),
     .q     (core_running)
   );
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      status_request_seen <= 1'b0;
+    end else begin
+      status_request_seen <= status_request_sync;
+    end
+  end
 
   // SYNCHRONIZERS INTO THE CORE
   sync_2ff u_sync_config_request (
@@ -188,13 +213,34 @@ module reg_file (
     .q     (status_ack_sync)
   );
 
-  // Cleared at once by the register reset pin and released two core_clk edges after it.
+  // A copy of the register reset, cleared at once by the register reset pin
+  // and released two core_clk edges after it. It feeds only the two stages
+  // below, so the qualifier of the configuration capture changes in step
+  // with core_clk. The configuration request passes three stages, one more
+  // than the qualifier after the copy, so a request that a register reset
+  // cuts as the snapshot loads reaches the capture no earlier than the
+  // qualifier shows the reset.
   sync_2ff u_sync_register_reset (
     .clk   (clk),
     .rst_n (reg_rst_n_in),
     .d     (1'b1),
+    .q     (register_reset_released)
+  );
+
+  sync_2ff u_sync_register_running (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (register_reset_released),
     .q     (register_side_running)
   );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_request_seen <= 1'b0;
+    end else begin
+      config_request_seen <= config_request_sync;
+    end
+  end
 
   // REGISTER ACCESS DECODE
   logic        access;
@@ -386,7 +432,7 @@ module reg_file (
   // CONFIGURATION RECEIVER
   logic        config_capture;
 
-  assign config_capture = config_request_sync && !config_ack && register_side_running;
+  assign config_capture = config_request_seen && !config_ack && register_side_running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -400,7 +446,7 @@ module reg_file (
     end else begin
       if (config_capture) begin
         config_ack <= 1'b1;
-      end else if (!config_request_sync) begin
+      end else if (!config_request_seen) begin
         config_ack <= 1'b0;
       end
 
@@ -460,10 +506,10 @@ module reg_file (
     end else if (!core_running) begin
       status_ack <= 1'b0;
       status_view <= '0;
-    end else if (status_request_sync && !status_ack) begin
+    end else if (status_request_seen && !status_ack) begin
       status_ack <= 1'b1;
       status_view <= status_snapshot;
-    end else if (!status_request_sync) begin
+    end else if (!status_request_seen) begin
       status_ack <= 1'b0;
     end
   end

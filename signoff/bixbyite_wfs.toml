@@ -81,6 +81,13 @@ driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
+name = ["scan_en"]
+modes = ["scan_shift"]
+input_pct = [0.0, 25.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
 name = ["core_clk", "reg_clk", "core_rst_n", "reg_rst_n", "test_mode", "scan_en"]
 driver = "sg13g2_buf_2"
 load_ff = 10
