@@ -175,7 +175,10 @@ module reg_file (
   // side a qualifier that changes in step with reg_clk. The status request
   // passes three stages, one more than the qualifier after the copy, so a
   // request that a core reset cuts as it rises reaches the status receiver
-  // no earlier than the qualifier shows the reset.
+  // no earlier than the qualifier shows the reset. The two stages reset to
+  // running, so that a command written right after both resets is sent. A
+  // core still in reset then holds its half of the handshakes idle until
+  // the qualifier falls two edges later and withdraws the request.
   sync_2ff u_sync_core_reset (
     .clk   (reg_clk),
     .rst_n (core_rst_n_in),
@@ -183,7 +186,9 @@ module reg_file (
     .q     (core_reset_released)
   );
 
-  sync_2ff u_sync_core_running (
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_core_running (
     .clk   (reg_clk),
     .rst_n (reg_rst_n),
     .d     (core_reset_released),
