@@ -18,16 +18,13 @@ set_output_delay {*}$register_outside -max $register_scan_budget [get_ports {sca
 set_output_delay {*}$register_outside -min 0.0 [get_ports {scan_out[15]}]
 
 # SCAN ENABLE
-# The tester changes scan_en between chain clock pulses, within the same
-# budget as the chains, against each chain clock.
-set_input_delay {*}$core_outside -max $core_scan_budget [get_ports scan_en]
+# The tester changes scan_en within a tenth of the shift period after a
+# chain clock edge, and it is timed against each chain clock. Against the
+# other chain clock, with which it has no phase relation, it is held by the
+# crossing bound of the common constraints, which this budget fits.
+set scan_enable_budget [expr {0.1 * 40.0}]
+
+set_input_delay {*}$core_outside -max $scan_enable_budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
-set_input_delay {*}$register_outside -max $register_scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$register_outside -max $scan_enable_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$register_outside -min 0.0 -add_delay [get_ports scan_en]
-# A scan_en edge is judged against the clock of the flop or clock gate that
-# it reaches. Against the other chain clock, which has no phase relation to
-# it, the edge keeps a bound of one shift period in place of the crossing
-# bound of the common constraints, which the tester's budget alone would
-# exceed. Hold there is cut by the common constraints.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk] 40.0
-set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk] 40.0
