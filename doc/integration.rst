@@ -184,8 +184,9 @@ their BIST ports. It is started and read through the register port:
 
 A start is refused unless both enables of ``CTRL`` are clear, the encoder
 and decoder are idle and no AXI transfer is outstanding. After a start,
-software waits for busy or refused, then for done, and reads
-``BIST_FAIL``. The bits follow the specification's memory table:
+software follows the ``BIST`` procedure of the interface notes
+(Bixbyite-WFS interface, Register map) and then reads ``BIST_FAIL``. The
+bits follow the specification's memory table:
 
 .. list-table::
    :header-rows: 1

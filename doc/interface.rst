@@ -153,11 +153,10 @@ AXI ports
 ---------
 
 Both AXI ports use one ID, INCR bursts of 16 beats of 16 bytes at 256-byte
-aligned addresses, and all write strobes. The write port presents a burst's
-address (``wr_awvalid``) no later than its first data beat
-(``wr_wvalid``), so a slave may hold ``wr_wready`` low until it has taken
-the address. Responses other than OKAY set the sticky error bits of
-``STATUS``, and the data is used as delivered. ``rd_rready`` is high
+aligned addresses, and all write strobes. A burst's data can come before its
+address, as AXI4 allows, and a slave may still hold ``wr_wready`` low until
+it has taken the address. Responses other than OKAY set the sticky error
+bits of ``STATUS``, and the data is used as delivered. ``rd_rready`` is high
 whenever the block is out of reset, since a read address is issued only when
 the fetch buffer has room for the whole burst.
 
@@ -205,7 +204,7 @@ Register map
      - ``BUDGET``
      - RW shadow
      - 2048
-     - bits [11:0], bits a slot. The whole 32-bit write value is compared: below 1,040 stores 1,040, above 2,048 stores 2,048
+     - bits [11:0], bits a slot. The whole 32-bit write value is compared as an unsigned number: below 1,040 stores 1,040, above 2,048 stores 2,048
    * - 0x05
      - ``ENC_BASE``
      - RW shadow
@@ -250,17 +249,17 @@ Register map
      - ``DEC_FRAMES``
      - R
      - 0
-     - bits [15:0], frames whose last output beat was sent
+     - bits [15:0], decoder frames that have ended
    * - 0x13
      - ``ERROR_CLEAR``
      - W
      -
-     - write 1 to bit k (k = 0 to 3) to clear ``STATUS`` bit 8 + k
+     - write 1 to bit k (k = 0 to 3) to clear ``STATUS`` bit 8 + k. Reads 0. A command (this write or a BIST start) acts in the core within 9 ``reg_clk`` periods of its acknowledge, and an error of the same bit in that time may remain set or be cleared
    * - 0x18
      - ``BIST``
      - W, R
      - 0
-     - write bit 0 = 1 to start; read: bit 0 busy, bit 1 done, bit 2 refused, bit 3 any fail. The core clears done and refused when it takes the next start, so after a start software waits for busy or refused before it reads done
+     - write bit 0 = 1 to start; read: bit 0 busy, bit 1 done, bit 2 refused, bit 3 any fail. A start is a command (see ``ERROR_CLEAR``). A start that crosses together with a commit (one written while the start waits behind an open transfer) is judged against the committed enables. Until a start has crossed and the status has come back, the bits show the previous start, so after a start software waits 22 ``reg_clk`` periods from its acknowledge and then reads ``BIST``: busy shows that the start was taken, refused that it was not. It then waits for done. A start written while BIST runs is ignored, and busy stays 1
    * - 0x19
      - ``BIST_FAIL``
      - R
@@ -272,16 +271,30 @@ Register map
      - 0x4258_5746
      - constant
 
-``STATUS``: bit 0 encoder active (from the frame's first beat until the
-response to its last slot has arrived), bit 1 decoder active (until the
-window's last beat has been taken), bit 2 BIST busy, bit 3 AXI transfer
-outstanding, bit 8 ``enc_framing_error``,
+``STATUS``: bit 0 encoder active (from the frame's first beat leaving the
+input queue, see the specification's Encoder section, until the response to
+its last slot has arrived), bit 1 decoder active (until the
+frame ends, see the specification's Decoder section), bit 2 BIST busy, bit 3
+AXI transfer outstanding, bit 8 ``enc_framing_error``,
 bit 9 ``enc_bresp_error``, bit 10 ``dec_rresp_error``, bit 11
 ``dec_slot_overrun``. Bits 8 to 11 are sticky until cleared through
 ``ERROR_CLEAR`` or a core reset.
 
+Bit 3 is the OR of a read part and a write part. The read part is high in
+every ``core_clk`` cycle in which ``rd_arvalid`` is high or an accepted
+burst has not yet had its RLAST handshake. The write part is set when the
+packer hands a finished slot to the write master, which the ports do not
+show, so a burst that finds it low raises it one cycle before its
+``wr_awvalid`` and at least one cycle before its first ``wr_wvalid``. It
+falls two cycles after the write response handshake of the last outstanding
+burst. A BIST start that acts in the core while bit 3 is set there is
+refused.
+
 A core reset returns ``BIST`` bits 3:0 and ``BIST_FAIL`` to 0. Other
-addresses read 0 and ignore writes.
+addresses read 0 and ignore writes. Apart from ``BUDGET``, a write to a
+shadow register stores the bits of its field and drops the others, and the
+commit checks the stored fields (``FRAME_WIDTH`` written 0x900 holds 256 and
+commits).
 
 Commit checks. A commit is refused (``COMMIT`` bit 1 set, nothing crosses)
 when the frame width is not a multiple of 128 in 256 to 1,920, the height

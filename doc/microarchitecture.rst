@@ -208,5 +208,7 @@ and window and holds them as ``dframe_width``, ``dframe_height``,
 ``dframe_win_x``, ``dframe_win_y``, ``dframe_win_width`` and
 ``dframe_win_height`` with a one-cycle ``dframe_start``, for every decoder
 unit. Precincts then reach the back end in fetch order. ``dec_crop`` pulses
-``dframe_done`` after the window's last beat, and the back end raises
+``dframe_done`` once the window's last beat has left and the lifting units
+above it are empty, because the pair below the window is still being taken
+in, and the back end raises
 ``dec_idle`` again.

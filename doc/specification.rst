@@ -36,7 +36,7 @@ pin drives the reset directly.
 
 Minimum reset length. Each reset must be held low for at least eight
 ``reg_clk`` periods (320 ns). This covers the far side's return to idle in
-the configuration and status handshakes (at most three ``reg_clk`` edges to
+the configuration and status handshakes (at most four ``reg_clk`` edges to
 see a request fall and three more to see the acknowledge fall), plus margin.
 
 Reset of one domain alone:
@@ -45,7 +45,10 @@ Reset of one domain alone:
   defaults, and idles the register-side half of both handshakes. The core
   keeps the configuration it loaded and keeps running. The core ignores a
   configuration request while a synchronized copy of ``reg_rst_n`` shows the
-  register side in reset.
+  register side in reset. The status registers (``STATUS``, ``ENC_FRAMES``,
+  ``DEC_FRAMES``, ``BIST``, ``BIST_FAIL``) read 0 until the first status
+  transfer after the release, which can carry a status from before the
+  reset. They follow the core within 645 ns of the release.
 * ``core_rst_n`` restarts the whole core: encoder, decoder, BIST engine and
   the core-side half of both handshakes. After release the core requests the
   whole programmed configuration again, and the register side answers with
@@ -220,11 +223,14 @@ AWSIZE 4, all strobes set) and read with one 16-beat INCR burst.
 Encoder
 -------
 
-When enabled, the encoder waits for a beat with ``in_tuser`` set, loads its
-configuration (frame size, budget, base) at that beat and codes H lines of
-W/2 beats. Beats that arrive while the encoder is disabled, or between the
-end of a frame and the next ``in_tuser``, are accepted and discarded. Inside
-a frame the beat counters rule: ``in_tlast`` on the wrong beat, or
+When enabled, the encoder waits for a beat with ``in_tuser`` set and codes H
+lines of W/2 beats. It loads the configuration (frame size, budget, base)
+that the core holds when that beat leaves the input queue, between its
+handshake and the handshake of the frame's fifth beat. A commit that reaches
+the core in that time applies to this frame or to the next. Beats that
+arrive while the encoder is disabled, or between the end of a frame and the
+next ``in_tuser``, are accepted and discarded. Inside a frame the beat
+counters rule: ``in_tlast`` on the wrong beat, or
 ``in_tuser`` inside a frame, sets the sticky bit ``enc_framing_error`` and
 the beat is taken as data at its counted position. A frame is complete once
 the write response of its last slot has arrived, and ``enc_frames`` then

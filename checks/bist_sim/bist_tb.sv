@@ -189,7 +189,8 @@ module bist_tb;
       fail($sformatf("BIST_FAIL reads %h after reset", value));
     end
 
-    // start, then wait for busy or refused, then for done
+    // First start after both resets, when BIST reads 0, so busy or refused
+    // can only come from this start
     started = $realtime;
     register_write(BIST, 32'd1);
     do begin

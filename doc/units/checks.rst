@@ -294,7 +294,9 @@ Memory BIST
 ``checks/bist_sim/bist_tb.sv`` drives only the ports. Both resets are held
 for 320 ns, ``ID`` and ``BIST_FAIL`` are read, BIST is started by a write of
 ``BIST``, the testbench waits for busy or refused and then for done, and
-reads ``BIST_FAIL``. It fails unless the start was taken, done is set, the
+reads ``BIST_FAIL``. That wait is sound only for the first start after both
+resets, when ``BIST`` reads 0 (the interface notes give the procedure for
+any start). It fails unless the start was taken, done is set, the
 any-fail bit agrees and ``BIST_FAIL`` holds exactly the expected bits.
 
 Faults go into the SRAM simulation model of one macro (``+macro``, numbered

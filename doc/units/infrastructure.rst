@@ -176,15 +176,19 @@ synchronized acknowledge are both low.
   out of reset and there is something to send: a new or pending commit, a
   command, or a configuration request from the core while a set has been
   committed since the last ``reg_rst_n``.
-* The core captures the fields on the edge after its synchronized request is
-  seen high, provided its copy of ``reg_rst_n`` shows the register side
-  running. That copy is a ``sync_2ff`` on ``core_clk`` that the
-  ``reg_rst_n`` pin clears at once and that releases two ``core_clk`` edges
-  after the pin. A request flop that is reset at the moment it rises can
-  give a runt pulse, and the copy keeps the core from capturing a snapshot
-  whose load was cut by that reset. The capture raises the
-  acknowledge, and with the configuration flag it loads the ``cfg_*``
-  registers and pulses ``cfg_update``. The commands become one-cycle strobes.
+* The request passes three ``core_clk`` stages, and the core captures the
+  fields on the edge after the third shows it high, provided its qualifier
+  of ``reg_rst_n`` shows the register side running. The qualifier starts
+  from a copy of the pin, a ``sync_2ff`` on ``core_clk`` that the pin clears
+  at once and that releases two edges after it, and passes two more stages,
+  so it changes only at ``core_clk`` edges. A request flop that is reset at
+  the moment it rises can give a runt pulse. The request has one stage more
+  than the qualifier after the copy, so such a pulse reaches the capture no
+  earlier than the qualifier shows the reset, and a snapshot whose load was
+  cut is never captured. The capture raises the acknowledge, and with the
+  configuration flag it loads the ``cfg_*`` registers and pulses
+  ``cfg_update``. The commands become one-cycle strobes, and the units act
+  on them at the next edge.
 * The register side drops the request when it sees the acknowledge, and COMMIT
   bit 0 clears at that point. The core drops the acknowledge when it sees the
   request low.
@@ -192,30 +196,53 @@ synchronized acknowledge are both low.
   request flag is raised towards the register side, which answers with the
   last committed snapshot if one exists. The flag clears when a configuration
   is captured.
-* Commands written while the core is in reset are dropped, as is any command
-  in a transfer withdrawn by the core reset.
+* Commands written while the register side's qualifier shows the core in
+  reset are dropped, as is any command in a transfer withdrawn by the core
+  reset. The qualifier falls at most three ``reg_clk`` edges after the
+  ``core_rst_n`` pin and rises four or five edges after its release.
 
-The ``cfg_*`` outputs change about three ``core_clk`` periods after the
-COMMIT write is acknowledged, and COMMIT bit 0 clears three to four
-``reg_clk`` periods after it.
+Latencies across the crossing are counted with a change that just misses an
+edge at every synchronizer and one ``core_clk`` period for the path into it,
+the constraints' bound on every crossing path. The ``cfg_*`` outputs
+change three to five ``core_clk`` periods after the COMMIT write is
+acknowledged, and COMMIT bit 0 clears three to four ``reg_clk`` periods
+after it. A transfer holds the crossing for at most eight ``reg_clk``
+periods from its start, so a command waits at most seven periods behind an
+open transfer. Its strobe then acts at most six ``core_clk`` periods after
+its own transfer starts, 332 ns after its acknowledge in all, within the 9
+``reg_clk`` periods of the interface notes.
 
 Status transfer
 ~~~~~~~~~~~~~~~
 
 The core loads a status snapshot (without reset) whenever its request and the
 synchronized acknowledge are both low, and raises the request at the same
-edge. The register side copies the snapshot into the readable view when it
-sees the request and raises its acknowledge. This repeats for as long as both
-sides run. A change of a status input reaches the view within 9 ``reg_clk``
-periods plus 6 ``core_clk`` periods (412 ns). The register side keeps its own
-copy of ``core_rst_n`` in the same way (cleared by the pin, released two
-``reg_clk`` edges later). While it shows the core in reset, the view reads as
+edge. The request passes three ``reg_clk`` stages, and the register side
+then copies the snapshot into the readable view and raises its
+acknowledge. This repeats for as long as both sides run. A change of a
+status input reaches the view within 14 ``reg_clk`` periods plus one
+``core_clk`` period (569 ns). The register side's qualifier of
+``core_rst_n`` is built the same way, from a copy that the pin clears at
+once and that releases two ``reg_clk`` edges after it, through two more
+stages. Those two stages reset to running, so that a command written in the
+first cycle after both resets is sent. A core still in reset holds its half
+of both handshakes idle, and the qualifier falls two edges later. While the qualifier shows the core in reset, the view reads as
 zero, status requests are ignored and an open configuration request is
 withdrawn.
 
-Software that starts BIST must note this delay. The BIST register can still
-show the previous run's done or refused bit for that long after the start
-write is acknowledged, so it should first wait for busy or refused.
+* BIST. The ``BIST`` register shows the previous start's result until a
+  start has crossed and its status has come back. A start waits at most
+  seven ``reg_clk`` periods behind an open transfer and acts in ``mbist``
+  at most six ``core_clk`` periods after its transfer starts, and the status
+  latency follows. The view therefore shows the start's result by the 22nd
+  ``reg_clk`` edge after its acknowledge, which is the wait of the interface
+  notes (Bixbyite-WFS interface, Register map).
+* ``reg_rst_n`` alone. The core's request stays high through the reset with
+  its snapshot held, so the first transfer after the release shows a status
+  taken before it. The register side leaves reset at most two ``reg_clk``
+  periods plus the 5 ns pin bound after the pin's release. That transfer
+  reaches the view four edges later and the next one ten edges after that,
+  at most 645 ns after the release.
 
 Memory BIST
 -----------

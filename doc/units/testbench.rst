@@ -285,8 +285,9 @@ Where the interface notes leave a choice, the bench takes the following:
   by busy rising after its start and then falling with done set and no fail.
 * Unused ``CTRL`` bits read 0.
 * ``STATUS`` bit 0 stays set until the write response of a frame's last slot
-  has arrived, and bit 1 until the window's last beat has been taken,
-  because the specification ends each frame there. While a frame's last
+  has arrived, and bit 1 until the frame ends, once its last beat has been
+  taken and the pair below the window has been consumed (specification,
+  Decoder). While a frame's last
   response is outstanding, bit 3 is set too.
 * A core reset returns ``BIST`` bits 3:0 and ``BIST_FAIL`` to 0.
 
