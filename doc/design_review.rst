@@ -147,6 +147,44 @@ as ``test=NAME`` of the top-level testbench.
        require.
      - Integration rule; bench ``test=resets`` checks that no port accepts a
        transfer in reset.
+   * - S6
+     - Later change. The register reset pin fell inside the setup and hold
+       window of the core edge at which the core captured a transfer. The
+       core's copy of ``reg_rst_n``, cleared at once by the pin, was a term
+       of the load enable of the 128 ``cfg_*`` registers and of the D inputs
+       of ``config_ack``, ``wants_config``, ``cfg_update``, ``bist_start``
+       and ``error_clear``, so some of them could load the new set while the
+       rest kept the old one, or go metastable. The register reset then
+       clears the committed flag, so the set is never sent again. The
+       register side's copy of ``core_rst_n`` gated its sender and status
+       receiver in the same way.
+     - high
+     - Each copy of the other domain's reset feeds only two more
+       synchronizer stages, whose output qualifies the capture, the sender
+       and the status receiver and changes only with the clock that it
+       gates. Both requests pass three stages, one more than the qualifier
+       after the copy, so a request cut by a reset as it rises reaches its
+       receiver no earlier than the qualifier shows the reset. The register
+       side's two stages reset to running, so that a command written right
+       after both resets is sent.
+     - No simulation here shows the tear. The bench runs the RTL at zero
+       delay and sign-off's netlist runs give cells no delay, so every flop
+       sees the same enable at an edge, and Icarus cannot read the kit's
+       timing checks. The structure in ``reg_file`` covers it. Bench
+       ``test=resets`` sweeps the resets across the transfer at zero delay,
+       and sign-off's crossing check finds the synchronizer chains (it does
+       not judge reset-domain crossings).
+   * - S7
+     - Later change. ``scan_en`` was held constant in every mode, so its
+       path to the 18,814 scan flops and 52 clock gates was timed in none,
+       neither its fall after the last shift pulse nor its rise after the
+       capture pulse.
+     - medium
+     - ``scan_shift`` holds only ``test_mode``. ``scan_en`` has input delays
+       of a quarter period against both chain clocks, and each edge is
+       judged against the clock of the flop or gate that it reaches.
+     - Sign-off timing in ``scan_shift`` at every corner, with the port
+       budget of ``scan_en`` in the sign-off configuration.
    * - A1
      - Later change. The plan's GCLI table (2 x 256 groups of 4 bits, about
        2,048 flops with no macro) and its extra passes delayed the choice
