@@ -157,6 +157,11 @@ clocks tied.
      - 0
      - 115 MHz and 25 MHz
 
+The tester changes ``scan_en`` no earlier than a chain clock edge and no
+later than 4 ns after it, both as seen at the registers' mean clock
+arrival. The block's ``scan_shift`` mode times that budget against
+both chain clocks, for setup and hold at every scan flop and clock gate.
+
 ``test_mode`` is held high through shift and capture, so both resets come
 straight from their pins, which stay high. The clock gates open with
 ``scan_en`` in shift and follow their functional enables in capture. The
@@ -247,8 +252,9 @@ The model covers the functional mode. These are left out:
 
 * ``test_mode`` and ``scan_en`` have no arc, since ``func`` holds both at 0.
   In shift, ``scan_en`` reaches every scan flop and all 52 clock gates, and
-  its timing against both clocks at 40 ns is the block's ``scan_shift``
-  mode (``bixbyite_wfs_scan_shift.sdc``), not the model.
+  its timing against both clocks at 40 ns, with the budget of the scan
+  section above, is the block's ``scan_shift`` mode
+  (``bixbyite_wfs_scan_shift.sdc``), not the model.
 * In test mode the reset pins drive the flops' resets directly. Their
   recovery and removal against the clocks in that mode are not in the
   model, which gives only the bound from each reset pin to its
