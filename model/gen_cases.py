@@ -130,6 +130,9 @@ def main():
 
     frame = smooth_frame(1920, 4)
     write_case(directory, "smooth_1920x4", frame, 1920, 4, 2048, (0, 0, 1920, 4))
+
+    frame = noise_frame(rng, 1920, 16)
+    write_case(directory, "noise_1920x16", frame, 1920, 16, 2048, (0, 0, 1920, 16))
     return 0
 
 

@@ -128,6 +128,7 @@ module bixbyite_wfs_tb;
   typedef struct {
     logic [31:0] address;
     bit          error;
+    longint      due;             // cycle from which its data may be sent
   } read_burst_t;
 
   typedef struct {
@@ -631,10 +632,12 @@ module bixbyite_wfs_tb;
   int bvalid_delay_max = 0;
   int arready_stall_percent = 0;
   int rvalid_gap_percent = 0;
+  int read_latency = 1;                 // cycles from an address handshake to its first data handshake
   bit inject_bresp_error = 1'b0;
   bit inject_rresp_error = 1'b0;
   bit bresp_hold_frame_end = 1'b0;      // hold the response to a frame's last slot
   bit write_hold = 1'b0;                // wr_awready and wr_wready held low
+  bit write_data_early = 1'b0;          // wr_wready also while an address can be taken, so a first beat passes with its address
 
   // Line timing of CEA-861 1080p60: 2,200 beat times in 3,407 core cycles, 960 of 1,100 active.
   localparam int TIMING_STEP = 2200;
@@ -757,11 +760,12 @@ module bixbyite_wfs_tb;
   end
 
   // OUTPUT STREAM SINK
-  // Display line 0 of the window is due DISPLAY_LEAD cycles after the decoder's
+  // Display line 0 of the window is due display_lead cycles after the decoder's
   // frame start, which the ports show first as the frame's first read address.
-  localparam int DISPLAY_LEAD = 2048;
+  localparam int DISPLAY_LEAD = 2048;     // the specification's lead
 
   int     display_frame = 0;              // decoder frame, counted from the first, that the display shows
+  int     display_lead = DISPLAY_LEAD;
   longint display_origin = -1;            // cycle in which beat 0 is due
   bit     display_started = 1'b0;
   int     display_phase = 0;
@@ -773,7 +777,37 @@ module bixbyite_wfs_tb;
   longint display_taken = 0;
   longint display_max_lag = 0;
   int     display_max_lag_line = 0;
+  longint display_due[$];                 // cycle in which each owed beat was asked for
+  longint display_max_late = 0;           // cycles from a beat's due cycle to its handshake
   bit     display_done = 1'b0;
+
+  // Display frames still to show, each with its own lead and read latency, and the results of those shown
+  int     display_plan_lead[$];
+  int     display_plan_latency[$];
+  int     display_shown_lead[$];
+  int     display_shown_latency[$];
+  longint display_shown_lag[$];
+  int     display_shown_lag_line[$];
+  longint display_shown_late[$];
+
+  // The read latency changes only between decoder frames, since the next
+  // frame's first read address cannot come before the last beat of this one.
+  function automatic void display_next_frame(int frame);
+    display_frame = frame;
+    display_lead = display_plan_lead.pop_front();
+    read_latency = display_plan_latency.pop_front();
+    display_origin = -1;
+    display_started = 1'b0;
+    display_phase = 0;
+    display_slot = 0;
+    display_line = 0;
+    display_demand = 0;
+    display_taken = 0;
+    display_max_lag = 0;
+    display_max_lag_line = 0;
+    display_due.delete();
+    display_max_late = 0;
+  endfunction
 
   // Holding the last beat of every window, for the end-of-frame checks
   bit     sink_stop_last = 1'b0;
@@ -794,14 +828,14 @@ module bixbyite_wfs_tb;
     case (sink_mode)
       1: out_tready <= !sink_hold && !sink_stopped && !chance(sink_stall_percent);
       2: begin
-        if (out_tvalid && out_tready && display_started)
-          display_taken++;
         if (display_started && display_line < display_lines) begin
           display_phase += TIMING_STEP;
           if (display_phase >= TIMING_CYCLE) begin
             display_phase -= TIMING_CYCLE;
-            if (display_slot < display_active_beats)
+            if (display_slot < display_active_beats) begin
               display_demand++;
+              display_due.push_back(cycle);
+            end
             display_slot++;
             if (display_slot == TIMING_LINE) begin
               display_slot = 0;
@@ -809,12 +843,20 @@ module bixbyite_wfs_tb;
             end
           end
         end
+        if (out_tvalid && out_tready && display_started) begin
+          display_taken++;
+          if (display_due.size() > 0) begin
+            if (cycle - display_due[0] > display_max_late)
+              display_max_late = cycle - display_due[0];
+            void'(display_due.pop_front());
+          end
+        end
         if (display_demand - display_taken > display_max_lag) begin
           display_max_lag = display_demand - display_taken;
           display_max_lag_line = display_line;
         end
         if (display_origin < 0 && dec_frame_first_cycle.size() > display_frame)
-          display_origin = dec_frame_first_cycle[display_frame] + DISPLAY_LEAD;
+          display_origin = dec_frame_first_cycle[display_frame] + display_lead;
         if (!display_started && display_origin >= 0 && cycle + 1 >= display_origin) begin
           display_started = 1'b1;
           display_phase = TIMING_CYCLE - TIMING_STEP;
@@ -822,9 +864,21 @@ module bixbyite_wfs_tb;
         next_slot = display_started && display_line < display_lines && display_slot < display_active_beats
                     && display_phase + TIMING_STEP >= TIMING_CYCLE;
         out_tready <= display_demand + longint'(next_slot) > display_taken;
-        if (display_started && display_line >= display_lines && display_taken >= display_demand) begin
-          display_done = 1'b1;
-          sink_mode = 0;
+        // A frame ends with its last beat, before the horizontal blanking of
+        // its last line, so that the next read latency applies from the next
+        // frame's first read address.
+        if (display_started && display_taken >= longint'(display_active_beats) * display_lines) begin
+          display_shown_lead.push_back(display_lead);
+          display_shown_latency.push_back(read_latency);
+          display_shown_lag.push_back(display_max_lag);
+          display_shown_lag_line.push_back(display_max_lag_line);
+          display_shown_late.push_back(display_max_late);
+          if (display_plan_lead.size() > 0) begin
+            display_next_frame(display_frame + 1);
+          end else begin
+            display_done = 1'b1;
+            sink_mode = 0;
+          end
         end
       end
       default: out_tready <= !sink_hold && !sink_stopped;
@@ -839,9 +893,6 @@ module bixbyite_wfs_tb;
   longint dec_frames_total = 0;
   longint dec_frames_since_reset = 0;
   int     dec_done_log[$];
-  longint dec_line_first_cycle = 0;
-  longint dec_steady_cycles = 0;
-  longint dec_steady_precincts = 0;
   bit     unchecked_serial [int];
   bit     out_pending = 1'b0;
   logic [41:0] out_last = '0;
@@ -871,12 +922,6 @@ module bixbyite_wfs_tb;
     beats_per_line = c.win_width / 2;
     line = out_beat / beats_per_line;
     position = out_beat % beats_per_line;
-    if (position == 0 && line == 2)
-      dec_line_first_cycle = cycle;
-    if (position == 0 && line == c.win_height - 2 && c.win_height >= 6 && dec_frames_total >= 1) begin
-      dec_steady_cycles += cycle - dec_line_first_cycle;
-      dec_steady_precincts += (c.win_height - 4) / 2 * ((c.win_x + c.win_width - 1) / 256 - c.win_x / 256 + 1);
-    end
     if (out_tuser != (out_beat == 0))
       fail($sformatf("out: case %s line %0d beat %0d has out_tuser %0b", c.name, line, position, out_tuser));
     if (out_tlast != (position == beats_per_line - 1))
@@ -934,10 +979,6 @@ module bixbyite_wfs_tb;
   longint enc_frames_total = 0;
   longint enc_frames_since_reset = 0;
   int     enc_done_log[$];
-  longint enc_frame_first_cycle[$];
-  longint enc_pair_first_cycle = 0;
-  longint enc_steady_cycles = 0;
-  longint enc_steady_precincts = 0;
 
   function automatic void complete_write_burst(logic [31:0] address);
     int region;
@@ -963,14 +1004,6 @@ module bixbyite_wfs_tb;
     if (enc_frame_slots > 0 && region != enc_frame_region)
       fail($sformatf("wr: encoder frame moved from base 0x%08h to 0x%08h after %0d of %0d slots",
                      regions[enc_frame_region].base, regions[region].base, enc_frame_slots, c.slot_count));
-    if (enc_frame_slots == 0)
-      enc_frame_first_cycle.push_back(cycle);
-    if (slot % c.columns == 0 && slot / c.columns == 0)
-      enc_pair_first_cycle = cycle;
-    if (slot % c.columns == 0 && slot / c.columns == c.pairs - 2 && enc_frames_total >= 1 && c.pairs >= 3) begin
-      enc_steady_cycles += cycle - enc_pair_first_cycle;
-      enc_steady_precincts += (c.pairs - 2) * c.columns;
-    end
     enc_frame_region = region;
     if (enc_frame_seen.exists(slot))
       fail($sformatf("wr: case %s slot pair %0d column %0d written twice in one frame", c.name, slot / c.columns, slot % c.columns));
@@ -1021,6 +1054,7 @@ module bixbyite_wfs_tb;
       enc_frames_since_reset = 0;
     end else begin
       bit bvalid_next;
+      bit awready_next;
       response_t response;
 
       // Handshake stability
@@ -1090,8 +1124,9 @@ module bixbyite_wfs_tb;
       end
       wr_bvalid <= bvalid_next;
 
-      wr_awready <= !write_hold && aw_queue.size() < 4 && !chance(awready_stall_percent);
-      wr_wready <= !write_hold && aw_queue.size() > 0 && !chance(wready_stall_percent);
+      awready_next = !write_hold && aw_queue.size() < 4 && !chance(awready_stall_percent);
+      wr_awready <= awready_next;
+      wr_wready <= !write_hold && (aw_queue.size() > 0 || (write_data_early && awready_next)) && !chance(wready_stall_percent);
     end
   end
 
@@ -1190,13 +1225,14 @@ module bixbyite_wfs_tb;
           fail($sformatf("rd: burst address 0x%08h is not 256-byte aligned", rd_araddr));
         burst.address = rd_araddr;
         burst.error = inject_rresp_error;
+        burst.due = cycle + longint'(read_latency) - 1;
         inject_rresp_error = 1'b0;
         check_read_address(rd_araddr, burst.error);
         ar_queue.push_back(burst);
       end
 
       if (!rd_rvalid || rd_rready) begin
-        if (ar_queue.size() > 0 && !chance(rvalid_gap_percent)) begin
+        if (ar_queue.size() > 0 && ar_queue[0].due <= cycle && !chance(rvalid_gap_percent)) begin
           address = ar_queue[0].address + 32'(r_next * 16);
           rd_rdata <= memory_read(address);
           rd_rresp <= ar_queue[0].error ? 2'b10 : 2'b00;
@@ -1214,6 +1250,107 @@ module bixbyite_wfs_tb;
       rd_arready <= ar_queue.size() < 4 && !chance(arready_stall_percent);
     end
   end
+
+  // STEADY STATE OF THE WORKLOAD
+  // The window opens at the later of the first beats of input line 2 and of
+  // output line 2, and closes at the earlier of the first beats of input line
+  // H - 2 and of output line h - 2, so that both directions are inside a frame
+  // and past its first line pair all along.
+  localparam int PRECINCT_BEATS = 256;
+  localparam int PRECINCT_CYCLES_1080P60 = 473;   // 4,050 precincts in a 1080p60 frame time
+
+  bit      steady_armed = 1'b0;
+  int      steady_input_line_beats = 1;
+  int      steady_input_lines = 0;
+  int      steady_output_line_beats = 1;
+  int      steady_output_lines = 0;
+  longint  steady_input_beats = 0;
+  longint  steady_output_beats = 0;
+  bit      steady_input_user = 1'b1;               // in_tuser on the first beat alone
+  bit      steady_output_user = 1'b1;
+  longint  input_line_cycle[$];                    // handshake cycle of each line's first beat
+  longint  output_line_cycle[$];
+  bit      steady_open = 1'b0;
+  bit      steady_closed = 1'b0;
+  longint  steady_from_cycle = 0;
+  longint  steady_to_cycle = 0;
+  realtime steady_from_ns = 0.0;
+  realtime steady_to_ns = 0.0;
+  longint  steady_input_count = 0;                 // handshakes inside the window
+  longint  steady_output_count = 0;
+  longint  steady_source_gaps = 0;                 // cycles inside the window in which a neighbour held a port back
+  longint  steady_sink_stalls = 0;
+  longint  steady_write_stalls = 0;
+  longint  steady_read_stalls = 0;
+  longint  steady_register_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (steady_armed && core_rst_n) begin
+      if (in_tvalid && in_tready) begin
+        if (steady_input_beats % steady_input_line_beats == 0)
+          input_line_cycle.push_back(cycle);
+        if (in_tuser != (steady_input_beats == 0))
+          steady_input_user = 1'b0;
+        steady_input_beats++;
+      end
+      if (out_tvalid && out_tready) begin
+        if (steady_output_beats % steady_output_line_beats == 0)
+          output_line_cycle.push_back(cycle);
+        if (out_tuser != (steady_output_beats == 0))
+          steady_output_user = 1'b0;
+        steady_output_beats++;
+      end
+
+      if (!steady_open && input_line_cycle.size() > 2 && output_line_cycle.size() > 2
+          && input_line_cycle.size() < steady_input_lines - 1 && output_line_cycle.size() < steady_output_lines - 1) begin
+        steady_open = 1'b1;
+        steady_from_cycle = cycle;
+        steady_from_ns = $realtime;
+      end
+      if (steady_open && !steady_closed
+          && (input_line_cycle.size() >= steady_input_lines - 1 || output_line_cycle.size() >= steady_output_lines - 1)) begin
+        steady_closed = 1'b1;
+        steady_to_cycle = cycle;
+        steady_to_ns = $realtime;
+      end
+
+      if (steady_open && !steady_closed) begin
+        if (in_tvalid && in_tready)
+          steady_input_count++;
+        if (out_tvalid && out_tready)
+          steady_output_count++;
+        if (!in_tvalid)
+          steady_source_gaps++;
+        if (!out_tready)
+          steady_sink_stalls++;
+        if ((wr_awvalid && !wr_awready) || (wr_wvalid && !wr_wready))
+          steady_write_stalls++;
+        if (rd_arvalid && !rd_arready)
+          steady_read_stalls++;
+        if (reg_req || reg_ack)
+          steady_register_cycles++;
+      end
+    end
+  end
+
+  // Cycles a precinct over the whole line pairs of one direction that lie inside the window
+  function automatic real steady_cycles_per_precinct(input longint line_cycle[$], input int lines, input int width,
+                                                     input string what, output int first_line, output int last_line);
+    first_line = -1;
+    last_line = -1;
+    for (int l = 2; l <= lines - 2 && l < line_cycle.size(); l += 2) begin
+      if (line_cycle[l] >= steady_from_cycle && line_cycle[l] <= steady_to_cycle) begin
+        if (first_line < 0)
+          first_line = l;
+        last_line = l;
+      end
+    end
+    if (first_line < 0 || last_line - first_line < 6) begin
+      fail($sformatf("workload: fewer than three whole %s line pairs lie inside the window", what));
+      return 0.0;
+    end
+    return real'(line_cycle[last_line] - line_cycle[first_line]) / (real'((last_line - first_line) / 2) * real'(width) / 256.0);
+  endfunction
 
   // RESET RULES AT THE PORTS
   int core_edges_after_release = 0;
@@ -1616,17 +1753,25 @@ module bixbyite_wfs_tb;
   endtask
 
   // TEST: WORKLOAD
+  // The bounds are the figures of this run on the frozen RTL, so that any
+  // loss of throughput fails. Each is constant from one line pair to the next.
+  localparam real ENC_PRECINCT_BOUND = 429.2;     // cycles a precinct, to the 0.1 cycle of the printed figure
+  localparam real DEC_PRECINCT_BOUND = 321.1;
+  localparam int  WORKLOAD_READ_LATENCY = 4;
+
   task automatic test_workload();
     int noise;
     int enc_region;
     int dec_region;
-    int frames;
     wfs_case c;
-    real enc_period;
-    real dec_period;
-    if (!$value$plusargs("frames=%d", frames))
-      frames = 4;
-    noise = load_case("noise_512x8");
+    longint cycles;
+    real enc_figure;
+    real dec_figure;
+    int enc_first;
+    int enc_last;
+    int dec_first;
+    int dec_last;
+    noise = load_case("noise_1920x16");
     reset_both(RESET_MIN_NS);
     if (noise < 0)
       return;
@@ -1636,42 +1781,108 @@ module bixbyite_wfs_tb;
     preload_region(dec_region);
     enc_allowed = '{enc_region};
     dec_allowed = '{dec_region};
+    if (!$value$plusargs("read_latency=%d", read_latency))
+      read_latency = WORKLOAD_READ_LATENCY;
+    if (read_latency < 1)
+      fail($sformatf("workload: read latency %0d, the read slave answers one cycle after the address at the earliest", read_latency));
+    write_data_early = 1'b1;
+    steady_input_line_beats = c.line_beats;
+    steady_input_lines = c.height;
+    steady_output_line_beats = c.win_width / 2;
+    steady_output_lines = c.win_height;
+    steady_armed = 1'b1;
 
     program_case(noise, regions[enc_region].base, regions[dec_region].base, 2'b11);
     commit_accepted("workload");
-    for (int f = 0; f < frames; f++)
-      push_frame(noise, FAULT_NONE);
 
-    // Both directions inside a frame
-    wait_source_beats(c.frame.size() + c.frame.size() / 4, 40000, "workload");
-    wait_out_beat(c.window_beats / 4, 40000, "workload");
-    if (out_beat < c.window_beats - 200 && source_accepted < 2 * c.frame.size() - 200)
-      expect_register(REG_STATUS, 32'h3, 32'h0000_0F03, "workload: STATUS while both directions run");
-    else
-      fail("workload: STATUS could not be read inside an input frame and an output frame");
-    wait_enc_frames(frames, longint'(frames) * 8 * c.frame.size() + 20000, "workload");
-    wait_dec_frames(frames, longint'(frames) * 8 * c.window_beats + 20000, "workload");
+    // The input frame starts with the decoder's first beat, which puts four
+    // whole input line pairs inside the window. Both directions run one frame
+    // each, and the disable is committed in their first lines, so that the
+    // register port is idle in the window.
+    wait_out_beat(1, 40000, "workload");
+    push_frame(noise, FAULT_NONE);
+    wait_source_beats(100, 2000, "workload");
+    expect_register(REG_STATUS, 32'h3, 32'h0000_0F03, "workload: STATUS while both directions run");
+    write_register(REG_CTRL, 32'h0);
+    commit_accepted("workload: disable at the frame ends");
+    wait_enc_frames(1, 8 * c.frame.size() + 20000, "workload");
+    wait_dec_frames(1, 8 * c.window_beats + 20000, "workload");
 
-    // Steady state inside frames 1 and later, and whole frames from frame 1 on
-    if (enc_steady_precincts > 0 && dec_steady_precincts > 0 && enc_frame_first_cycle.size() >= 3 && dec_frame_first_cycle.size() >= 3) begin
-      $display("FIGURE enc_cycles_per_precinct %0.1f", real'(enc_steady_cycles) / real'(enc_steady_precincts));
-      $display("FIGURE dec_cycles_per_precinct %0.1f", real'(dec_steady_cycles) / real'(dec_steady_precincts));
-      enc_period = real'(enc_frame_first_cycle[frames - 1] - enc_frame_first_cycle[1]) / real'((frames - 2) * c.slot_count);
-      dec_period = real'(dec_frame_first_cycle[frames - 1] - dec_frame_first_cycle[1]) / real'((frames - 2) * c.fetch.size());
-      $display("FIGURE enc_frame_cycles_per_precinct %0.1f", enc_period);
-      $display("FIGURE dec_frame_cycles_per_precinct %0.1f", dec_period);
-    end else begin
-      fail("workload: too few frames for the throughput figures");
+    // Window: both directions at full rate throughout
+    if (!steady_input_user || !steady_output_user)
+      fail("workload: in_tuser or out_tuser is not on the first beat alone, so the window's lines are not a frame's");
+    if (!steady_open || !steady_closed) begin
+      fail($sformatf("workload: no window in which both directions are past line 2 and before their last line pair (%0d input and %0d output lines seen)",
+                     input_line_cycle.size(), output_line_cycle.size()));
+      drain_and_check(noise, "workload");
+      return;
     end
+    cycles = steady_to_cycle - steady_from_cycle;
+    note($sformatf("workload: window from %0.1f to %0.1f ns, %0d cycles: %0d input and %0d output beats, read latency %0d cycles",
+                   steady_from_ns, steady_to_ns, cycles, steady_input_count, steady_output_count, read_latency));
+    if (steady_source_gaps > 0 || steady_sink_stalls > 0 || steady_write_stalls > 0 || steady_read_stalls > 0)
+      fail($sformatf("workload: inside the window in_tvalid was low in %0d cycles, out_tready in %0d, the write port held a transfer back in %0d and the read port in %0d",
+                     steady_source_gaps, steady_sink_stalls, steady_write_stalls, steady_read_stalls));
+    if (steady_register_cycles > 0)
+      fail($sformatf("workload: the register port was busy in %0d cycles of the window", steady_register_cycles));
+    if (steady_input_count * PRECINCT_CYCLES_1080P60 < cycles * PRECINCT_BEATS)
+      fail($sformatf("workload: %0d input beats in the %0d cycles of the window, below one precinct (%0d beats) each %0d cycles",
+                     steady_input_count, cycles, PRECINCT_BEATS, PRECINCT_CYCLES_1080P60));
+    if (steady_output_count * PRECINCT_CYCLES_1080P60 < cycles * PRECINCT_BEATS)
+      fail($sformatf("workload: %0d output beats in the %0d cycles of the window, below one precinct (%0d beats) each %0d cycles",
+                     steady_output_count, cycles, PRECINCT_BEATS, PRECINCT_CYCLES_1080P60));
+
+    // Throughput over the whole line pairs inside the window
+    enc_figure = steady_cycles_per_precinct(input_line_cycle, c.height, c.width, "input", enc_first, enc_last);
+    dec_figure = steady_cycles_per_precinct(output_line_cycle, c.win_height, c.win_width, "output", dec_first, dec_last);
+    note($sformatf("workload: encoder from input line %0d to %0d, decoder from output line %0d to %0d", enc_first, enc_last, dec_first, dec_last));
+    $display("FIGURE steady_from_ns %0.3f", steady_from_ns);
+    $display("FIGURE steady_to_ns %0.3f", steady_to_ns);
+    $display("FIGURE enc_cycles_per_precinct %0.1f", enc_figure);
+    $display("FIGURE dec_cycles_per_precinct %0.1f", dec_figure);
+    if (enc_figure < real'(PRECINCT_BEATS) || enc_figure > ENC_PRECINCT_BOUND + 0.05)
+      fail($sformatf("workload: encoder takes %0.1f cycles a precinct, outside %0d to %0.1f", enc_figure, PRECINCT_BEATS, ENC_PRECINCT_BOUND));
+    if (dec_figure < real'(PRECINCT_BEATS) || dec_figure > DEC_PRECINCT_BOUND + 0.05)
+      fail($sformatf("workload: decoder takes %0.1f cycles a precinct, outside %0d to %0.1f", dec_figure, PRECINCT_BEATS, DEC_PRECINCT_BOUND));
     drain_and_check(noise, "workload");
   endtask
 
   // TEST: 1080P60 PACE
+  // Display frames at the specification's lead and at a lead long enough for
+  // no lag, each at two read latencies. The longer latency is the decoder
+  // schedule's in the reference model.
+  localparam int LONG_READ_LATENCY = 40;
+  localparam int SHORT_READ_LATENCY = 4;
+
+  // The lag-free leads are the shortest that left no lag in eight frames in a
+  // row (2,118 and 2,082 cycles), plus two cycles, because a frame's latest
+  // beat moves by two cycles from one frame to the next. The lag bounds are
+  // the largest lags of those eight frames at the specification's lead.
+  localparam int LAG_FREE_LEAD_LONG = 2120;       // cycles
+  localparam int LAG_FREE_LEAD_SHORT = 2084;
+  localparam int LAG_BOUND_LONG = 35;             // beats
+  localparam int LAG_BOUND_SHORT = 17;
+
+  function automatic string lag_figure(int lead, int latency);
+    string name;
+    name = "dec_max_lag";
+    if (lead != DISPLAY_LEAD)
+      name = $sformatf("%s_lead_%0d", name, lead);
+    if (latency != LONG_READ_LATENCY)
+      name = $sformatf("%s_latency_%0d", name, latency);
+    return {name, "_beats"};
+  endfunction
+
   task automatic test_cea1080();
     int full;
     int enc_region;
     int dec_region;
     int frames;
+    int lead;
+    int latency;
+    int display_frames;
+    bit measure_only;
+    longint limit;
     wfs_case c;
     if (!$value$plusargs("frames=%d", frames))
       frames = 2;
@@ -1686,13 +1897,37 @@ module bixbyite_wfs_tb;
     enc_allowed = '{enc_region};
     dec_allowed = '{dec_region};
 
+    // +display_lead and +read_latency show +display_frames frames (one by
+    // default) at those values instead, with no bound on their lag.
+    lead = DISPLAY_LEAD;
+    latency = LONG_READ_LATENCY;
+    measure_only = 1'b0;
+    if ($value$plusargs("display_lead=%d", lead))
+      measure_only = 1'b1;
+    if ($value$plusargs("read_latency=%d", latency))
+      measure_only = 1'b1;
+    if (latency < 1)
+      fail($sformatf("1080p60 pace: read latency %0d, the read slave answers one cycle after the address at the earliest", latency));
+    if (measure_only) begin
+      if (!$value$plusargs("display_frames=%d", display_frames))
+        display_frames = 1;
+      for (int k = 0; k < display_frames; k++) begin
+        display_plan_lead.push_back(lead);
+        display_plan_latency.push_back(latency);
+      end
+    end else begin
+      display_plan_lead = '{DISPLAY_LEAD, LAG_FREE_LEAD_LONG, DISPLAY_LEAD, LAG_FREE_LEAD_SHORT};
+      display_plan_latency = '{LONG_READ_LATENCY, LONG_READ_LATENCY, SHORT_READ_LATENCY, SHORT_READ_LATENCY};
+    end
+    limit = longint'(display_plan_lead.size()) * (c.height + 3) * 2000 + 80000;
+
     program_case(full, regions[enc_region].base, regions[dec_region].base, 2'b11);
     source_active_beats = c.line_beats;
     source_active_lines = c.height;
     source_blank_lines = 3;
     display_active_beats = c.win_width / 2;
     display_lines = c.win_height;
-    display_frame = int'(dec_frames_started);
+    display_next_frame(int'(dec_frames_started));
     sink_mode = 2;
     commit_accepted("1080p60 pace");
     source_phase = 0;
@@ -1702,15 +1937,34 @@ module bixbyite_wfs_tb;
     for (int f = 0; f < frames; f++)
       push_frame(full, FAULT_NONE);
     wait_enc_frames(frames, longint'(frames) * (c.height + 3) * 2000 + 20000, "1080p60 pace");
-    wait_dec_frames(1, longint'(c.height + 3) * 2000 + 20000, "1080p60 pace");
+    for (longint waited = 0; !display_done && waited < limit; waited++)
+      @(posedge core_clk);
     if (!display_done)
-      fail("1080p60 pace: the display frame did not complete");
-    note($sformatf("largest input backlog in line %0d of the paced frame, largest output lag in window line %0d",
-                   source_max_backlog_line, display_max_lag_line));
-    note($sformatf("output lag %0d beats with display line 0 due %0d cycles after the decoder's frame start (cycle %0d); the specification allows 0",
-                   display_max_lag, DISPLAY_LEAD, display_origin - DISPLAY_LEAD));
+      fail($sformatf("1080p60 pace: %0d of %0d display frames completed %s", display_shown_lag.size(),
+                     display_shown_lag.size() + display_plan_lead.size() + 1, port_state()));
+    note($sformatf("largest input backlog in line %0d of the paced frame", source_max_backlog_line));
     $display("FIGURE enc_max_backlog_beats %0d", source_max_backlog);
-    $display("FIGURE dec_max_lag_beats %0d", display_max_lag);
+
+    // Output lag of each display frame
+    foreach (display_shown_lag[k]) begin
+      note($sformatf("display frame %0d: display line 0 due %0d cycles after the decoder's frame start, read latency %0d cycles: largest lag %0d beats in window line %0d, latest beat %0d cycles after it was due",
+                     k, display_shown_lead[k], display_shown_latency[k], display_shown_lag[k], display_shown_lag_line[k], display_shown_late[k]));
+      $display("FIGURE %s %0d", lag_figure(display_shown_lead[k], display_shown_latency[k]), display_shown_lag[k]);
+    end
+    if (!measure_only && display_shown_lag.size() == 4) begin
+      if (display_shown_lag[0] > LAG_BOUND_LONG)
+        fail($sformatf("1080p60 pace: output lag %0d beats at a read latency of %0d cycles, above the bound of %0d",
+                       display_shown_lag[0], LONG_READ_LATENCY, LAG_BOUND_LONG));
+      if (display_shown_lag[1] != 0)
+        fail($sformatf("1080p60 pace: output lag %0d beats with display line 0 due %0d cycles after the frame start at a read latency of %0d cycles, expected 0",
+                       display_shown_lag[1], LAG_FREE_LEAD_LONG, LONG_READ_LATENCY));
+      if (display_shown_lag[2] > LAG_BOUND_SHORT)
+        fail($sformatf("1080p60 pace: output lag %0d beats at a read latency of %0d cycles, above the bound of %0d",
+                       display_shown_lag[2], SHORT_READ_LATENCY, LAG_BOUND_SHORT));
+      if (display_shown_lag[3] != 0)
+        fail($sformatf("1080p60 pace: output lag %0d beats with display line 0 due %0d cycles after the frame start at a read latency of %0d cycles, expected 0",
+                       display_shown_lag[3], LAG_FREE_LEAD_SHORT, SHORT_READ_LATENCY));
+    end
 
     // Input backlog bound
     if (source_max_backlog > SOURCE_BACKLOG_LIMIT)
