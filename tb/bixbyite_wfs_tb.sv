@@ -2653,18 +2653,20 @@ module bixbyite_wfs_tb;
   endtask
 
   // TEST: BIST
-  // Done and refused may still show an earlier run, so busy must be seen before the end is judged.
+  // The interface's start procedure: BIST shows the previous start until this
+  // one has crossed and its status has come back, so it is read once after
+  // the stated wait, when busy must show that the start was taken.
+  localparam int BIST_START_WAIT = 22;    // reg_clk periods after the acknowledge
+
   task automatic run_bist(input string what, input logic [15:0] expected_fail = 16'h0);
     logic [31:0] data;
     bit busy_seen;
-    busy_seen = 1'b0;
     write_register(REG_BIST, 32'h1);
-    for (int i = 0; i < 50 && !busy_seen; i++) begin
-      read_register(REG_BIST, data);
-      busy_seen = data[0];
-    end
+    repeat (BIST_START_WAIT) @(posedge reg_clk);
+    read_register(REG_BIST, data);
+    busy_seen = data[0];
     if (!busy_seen) begin
-      fail($sformatf("%s: BIST busy never seen after the start (BIST reads 0x%08h)", what, data));
+      fail($sformatf("%s: BIST not busy %0d reg_clk periods after the start (BIST reads 0x%08h)", what, BIST_START_WAIT, data));
       return;
     end
     expect_register(REG_STATUS, 32'h4, 32'h0000_0004, {what, ": STATUS BIST busy"});
@@ -2710,7 +2712,7 @@ module bixbyite_wfs_tb;
     push_frame(noise, FAULT_NONE);
     wait_source_beats(source_accepted + c.line_beats * 3, 20000, "bist: second frame");
     write_register(REG_BIST, 32'h1);
-    wait_cycles(50);
+    repeat (BIST_START_WAIT) @(posedge reg_clk);
     read_register(REG_BIST, data);
     if (data[2] != 1'b1 || data[0] != 1'b0)
       fail($sformatf("bist: start while running: BIST reads 0x%08h, expected refused and not busy", data));
@@ -2724,7 +2726,7 @@ module bixbyite_wfs_tb;
     wait_dec_frames(dec_frames_total + 1, 40000, "bist: decoder finishing");
     wait_cycles(200);
     write_register(REG_BIST, 32'h1);
-    wait_cycles(50);
+    repeat (BIST_START_WAIT) @(posedge reg_clk);
     read_register(REG_BIST, data);
     if (data[2] != 1'b1 || data[0] != 1'b0)
       fail($sformatf("bist: start with the encoder enabled: BIST reads 0x%08h, expected refused", data));
