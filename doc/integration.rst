@@ -272,11 +272,15 @@ Video source and sink
 ---------------------
 
 At CEA-861 1080p60 timing the source must absorb a backlog of up to 1,024
-beats while ``in_tready`` is low (the specification's bound). The decoder
-sends the window without lag against display timing when display line 0 of
-the window is due at least 2,048 core cycles after the decoder's frame
-start. These figures come from the cycle model; the bench's 1080p60 run
-reports what the RTL does.
+beats while ``in_tready`` is low (the specification's bound). The display
+must be timed from the decoder's first read address of each frame. With a
+frame store that answers a read 40 core cycles after its address, display
+line 0 of a 1,920-pixel window must be due at least 2,120 core cycles after
+that address (2,084 cycles at a latency of 4), and the decoder then sends
+the window without lag (bench ``test=cea1080``). The lag does not grow
+steadily with the latency, and other latencies and window sizes were not
+run, so a frame store with another latency needs its own lead from that
+run (``+read_latency`` and ``+display_lead``).
 
 Frame buffers
 -------------

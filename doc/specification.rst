@@ -286,10 +286,16 @@ precinct per 473 cycles.
   are not built (see the design review record, A1). At full input rate the
   period is longer, because while the packer reads one precinct macro the
   groups can only be written to the other, so an even line takes at most
-  half a beat a cycle: a precinct then takes 128 + 256 = 384 cycles of
-  input.
+  half a beat a cycle, and a precinct needs at least 128 + 256 = 384 cycles
+  of input. At a width of 1,920 the RTL takes 429.2 cycles a precinct (3,219
+  cycles a line pair at C = 8, bench ``test=workload``). ``enc_group`` keeps
+  one queue per lane, so a group that waits for the other macro holds back
+  the groups behind it, and the write cycles lost grow with the columns in a
+  line pair. This is within the 473 cycles that 1080p60 needs.
 * Decoder period. The unpacker takes one group a cycle, 256 cycles a full
-  precinct.
+  precinct. The inverse transforms set the pace, and at a width of 1,920 the
+  RTL takes 321.1 cycles a precinct (2,408 cycles a line pair, bench
+  ``test=workload`` at a read latency of 4 cycles).
 * Input backlog. Precincts are produced only in even lines and in both last
   lines, and while the packer reads one precinct macro the groups can only
   be written to the other, so an even line accepts at most half a beat a
@@ -300,8 +306,13 @@ precinct per 473 cycles.
   96 cycles (48 at C = 4).
 * Output lag. Pair k+1 is unpacked while lines 2k and 2k+1 are sent, 1,920
   cycles of unpacking against 3,407 cycles of display, so the steady state
-  has no lag. The sink sees no lag when display line 0 of the window is due
-  at least 2,048 cycles after the decoder's frame start.
+  has no lag, and only line 1 of the window needs a lead. The frame store is
+  taken to answer a read 40 cycles after its address, the latency of the
+  decoder schedule in the reference model notes. The sink then sees no lag
+  when display line 0 of a 1,920-pixel window is due at least 2,120 cycles
+  after the decoder's first read address of the frame (2,084 cycles at a
+  read latency of 4). With a lead of 2,048 cycles line 1 lags by up to 35
+  beats (17 at 4 cycles), bench ``test=cea1080``.
 
 The model's derivation and the figures for each C are in the reference
 model notes.

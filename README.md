@@ -19,7 +19,18 @@ branch r30, whose scripts are those of main): the macro band along the
 north edge, the low pairs in the south-east, the TopMetal1 grid over
 everything.
 
-**Status: not signed off.** The turned-macro floorplan (frozen split plan,
+**Status: not signed off, and the layout figures below are of an older
+RTL.** They come from R30T2, a layout of the RTL and constraints of
+49e9d57. Since then 8376d70 and 3a1cb76 changed `reg_file` (each
+domain's copy of the other domain's reset now qualifies the transfers only
+through two more synchronizer stages, and the requests pass three), 4db76e1
+and 8376d70 time `scan_en` in `scan_shift` and buffer the `scan_in` ports
+after stitching, and ef6da2e moves the power workload to a 1,920-pixel
+steady window at full rate both ways. A run of main's checkout from
+synthesis (R31, flow of 4db76e1) had reached global routing when these
+lines were written; none of its figures are in this file yet.
+
+The turned-macro floorplan (frozen split plan,
 RTL a2fe7ef) now routes clean on main's flow. Two tuning stages after the
 cleanup stage (4aadede and the commits after it, `runs/r30_tuning.rst`)
 repair once more on extracted parasitics, buffer the ends of long nets that
@@ -93,16 +104,19 @@ fcb48bd for R14E, of a37ed68 and 74974bd for R15 and R16), R14's from
 | logic checks on the final netlist | pass | equiv, rtl, structure, crossings pass on R30T2 and R30T; equiv, rtl, structure, crossings pass on R26E, R25E, R23E, R20E and R17E (equiv, structure and crossings on R22E); gatesim passed on R14E and did not run since | R30T2, R30T, R26E, R25E, R20E, R17E and R14E sign-off |
 | scan shift and capture, BIST, four-state run | pass | R30T2: shift 16 chains, 18,814 flops, no mismatch; capture 8 patterns, 137,615 chain bits (12,897 masked) and 2,664 output bits, no mismatch; BIST with a stuck-at and a coupling fault per macro size sets only that macro's bit; four-state run passes (bad-input cases not run again); earlier: shift: 16 chains, 18,814 flops, no mismatch; capture: 8 patterns, 137,832 chain bits and 2,664 output bits, no mismatch; BIST with a stuck-at and a coupling fault per macro size sets only that macro's bit; four-state run passes (their bad-input cases last ran on R1's netlist) | own checks on R30T2's final netlist, own checks on R14E's final netlist (R10E: the same results) |
 | decap, spares | at least 5%; about 2% with a group within 150 um | R30T2: 5.43%; 1,998 spare gates in 222 groups, 1.63% of 122,558 logic cells (below the check's 1.8%), 100 logic cells without a group within 150 um; earlier: 5.50%; 2,070 spare gates in 230 groups, 1.94%, 285 logic cells without a group within 150 um (R14E; R10E: 5.42%, 1.76%, 96 cells) | own checks on R30T2's final database, own checks on R14E's final database |
-| encoder cycles a precinct | at most 473 (requirements: 320) | 383.5 | bench `test=workload` |
-| decoder cycles a precinct | at most 473 (requirements: 256) | 306 | bench `test=workload` |
+| encoder cycles a precinct | at most 473 (requirements: 320) | 429.2 at a width of 1,920, full input rate | bench `test=workload` |
+| decoder cycles a precinct | at most 473 (requirements: 256) | 321.1 at a width of 1,920, read latency 4 | bench `test=workload` |
 | input backlog at 1080p60 | at most 1,024 beats | 610 (judged by the bench) | bench `test=cea1080` |
-| output lag at display timing | 0 beats with a 2,048-cycle lead | 15 | bench `test=cea1080` |
+| output lag at display timing, 1,920-pixel window | 0 beats with a 2,120-cycle lead at read latency 40 (2,084 at 4) | 0 at those leads; 34 beats at a 2,048-cycle lead (16 at latency 4) | bench `test=cea1080` |
 | cells | about 31,000; sign-off's bar 93,000 | 82,924 synthesized without ABC's buffers, which synthesis now removes; 111,309 after the spare stage | synthesis of a2fe7ef, R9 |
 | utilization, aspect | 52%, about 1.6:1 | 57.5% final (R30T2, against the floorplan check's 48% to 56%); 51.6% placed (R15, R16), 56.5% final against the floorplan check's 48% to 56% (R14E; R10E: 56.2%), 1.60 (3,530.40 x 2,211.30 um) | own check on R30T2's final database, `make check-floorplan` on R15 and R16, own check on R14E's final database |
 | coverage | 90% lines and branches | 99.86% and 99.49% | `make check` on a clean clone of aa38cb0 |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | `make check` on a clean clone of aa38cb0 |
 
-The bench rows come from `signoff run --only lock,design,bench` on a2fe7ef.
+The bench rows come from `signoff run --only lock,design,bench` on d017df2.
+The static drop rows were judged
+at the mean power of the earlier 512 x 8 workload, not in the peak window
+that the power table now names.
 TopMetal2 density over the block is the chip's: the block draws nothing
 above TopMetal1 and the chip's TopMetal2 straps run over it, so the kit's
 global TM2.c rule stays a pending row, and `make density-check` (the kit's
@@ -116,7 +130,9 @@ Closed:
   review record, with the floorplan review's findings F1 to F4.
 - Reference model, the proof of the in-place vertical lifting, the 1080p60
   cycle model and the generated bench cases.
-- RTL of every unit and a self-checking bench of 11 runs, with BIST fault
+- RTL of every unit and a self-checking bench of 11 runs (a 1,920-pixel
+  workload at full rate both ways whose steady window gives the power
+  activity, and display timing at two leads and two read latencies), with BIST fault
   runs that plant a stuck-at and a coupling cell in each macro in turn. Two
   RTL changes after freeze, each with its reason in its commit: each SRAM
   wrapper takes the BIST background as one bit and returns a two-bit,
@@ -172,8 +188,17 @@ Open (each a row of `signoff/pending` unless noted):
   within 150 um) on R30T2's final database.
 - TM2.c is the chip's (`tool:` row).
 - Size: 82,924 cells against about 31,000; `dec_hlift` alone is 27,422.
-- Throughput against the requirements' periods (320 and 256 cycles) and the
-  output lag (15 beats against 0).
+- Throughput against the requirements' periods (320 and 256 cycles): 429.2
+  and 321.1 cycles a precinct at a width of 1,920. The display lead of the
+  specification (2,120 cycles at a read latency of 40) is judged for one
+  window size and two latencies only, and the lag at a shorter lead does
+  not grow steadily with the latency (a weakness; `dec_lag` row).
+- Run R31 of main's checkout, with the `reg_file` change, the `scan_en`
+  timing and the `scan_in` buffers, has not reached sign-off. Still to be
+  measured on it: the `scan_en` insertion delay and the settle time for the
+  integration notes, the static drop in the workload's peak window, and the
+  electrical items, whose pending row is still R30T2's wildcard until the
+  items that fail on R31 are known.
 - Four mutant survivors that change no port in any bench run, and a control
   survivor (`enc_group`'s busy flag) that no port can show (see the
   testbench notes); not a pending row, since both bars are met.
