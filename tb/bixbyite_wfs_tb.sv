@@ -762,7 +762,7 @@ module bixbyite_wfs_tb;
   // OUTPUT STREAM SINK
   // Display line 0 of the window is due display_lead cycles after the decoder's
   // frame start, which the ports show first as the frame's first read address.
-  localparam int DISPLAY_LEAD = 2048;     // the specification's lead
+  localparam int DISPLAY_LEAD = 2048;     // the lead that the reference model notes propose
 
   int     display_frame = 0;              // decoder frame, counted from the first, that the display shows
   int     display_lead = DISPLAY_LEAD;

@@ -246,7 +246,9 @@ Pair 0 is through 2,317 cycles after the frame start in the model. We propose
 that the specification states: the lag is 0 (``dec_max_lag_beats`` = 0) when
 display line 0 is due at least 2,048 cycles after the decoder's frame start.
 A decoder that sends line 0 as soon as its first column is ready, with the
-display locked to that beat, lags by about 375 beats at line 0.
+display locked to that beat, lags by about 375 beats at line 0. The RTL needs
+a longer lead, 2,120 cycles from the decoder's first read address of the
+frame at the model's read latency of 40 cycles (bench ``test=cea1080``).
 
 Test cases
 ----------
@@ -304,6 +306,11 @@ asserts t = 0 in every slot and an output equal to its input.
      - 2,048
      - full
      - 0 to 1
+   * - ``noise_1920x16``
+     - uniform noise, half last column
+     - 2,048
+     - full
+     - 8 to 9
 
 Limits of the models
 --------------------

@@ -37,15 +37,19 @@ Models
        window line, ``out_tvalid`` and the beat held until accepted
    * - AXI write slave
      - up to four open addresses, ``wr_wready`` only behind an accepted
-       address, responses after a random delay, optional SLVERR, optional
-       hold of the response to a frame's last slot; reset by ``core_rst_n``
+       address (in the workload also in every cycle in which an address can
+       be taken, so that a first beat can pass with its address), responses
+       after a random delay, optional SLVERR, optional hold of the response
+       to a frame's last slot; reset by ``core_rst_n``
      - AWLEN 15, AWSIZE 4, INCR, 256-byte aligned address, all strobes,
        WLAST on beat 16 only, no ``wr_wvalid`` before its address, valid and
        payload held until ready, each burst equal to the expected slot at its
        address
    * - AXI read slave
-     - sparse memory keyed by address, up to four open bursts, random gaps,
-       optional SLVERR; reset by ``core_rst_n``
+     - sparse memory keyed by address, up to four open bursts, a read
+       latency (the first data beat of a burst comes at least that many
+       cycles after its address handshake, 1 unless a run sets it), random
+       gaps, optional SLVERR; reset by ``core_rst_n``
      - ARLEN 15, ARSIZE 4, INCR, alignment, held address, fetch order of the
        specification (Decoder), no read of an address without a slot, no
        first read of a frame while an earlier window still has beats to send
@@ -85,16 +89,18 @@ Runs
      - case
      - checks
    * - ``+test=workload``
-     - ``noise_512x8``
-     - four frames encoded at one beat a cycle into one base while the decoder
-       sends the same case from another base with ``out_tready`` always high;
-       every slot and beat, both frame counters, no error bit; throughput
-       figures
+     - ``noise_1920x16``
+     - one frame each way, encoded at one beat a cycle into one base and sent
+       by the decoder from another base with ``out_tready`` always high, read
+       latency 4; every slot and beat, ``STATUS`` while both directions
+       run, both frame counters, no error bit; the steady window and its
+       throughput figures
    * - ``+test=cea1080``
      - ``full_1920x6``
-     - two frames at 1080p60 line timing (three blank lines between frames),
-       decoder output taken at display timing; largest input backlog and
-       output lag
+     - two input frames at 1080p60 line timing (three blank lines between
+       frames), and four decoder frames taken at display timing, each with
+       its own display lead and read latency; largest input backlog, output
+       lag of each display frame
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``
      - ``lossless_256x4``
      - both resets together from a random start state; each reset alone in
@@ -119,7 +125,7 @@ Runs
        BIST after codec traffic, a core reset in the middle of a third, a
        fourth from the reset state, then the codec again
    * - ``+test=bist_fault +fault=stuck`` and ``+fault=coupling``
-     - ``noise_512x8``
+     - ``lossless_256x4``
      - BIST from the register port with one faulty cell planted in each
        macro in turn through the bench models of both macros (stuck-at 0
        and 1 alternately, or a coupling from a rising cell of another word);
@@ -146,6 +152,40 @@ Runs
 The stall settings are: 30% gaps on ``in_tvalid``, 30% low ``out_tready``,
 50% low ``wr_awready``, 30% low ``wr_wready``, 0 to 20 cycles before
 ``wr_bvalid``, 50% low ``rd_arready`` and 30% gaps on ``rd_rvalid``.
+
+Details of the workload and 1080p60 runs:
+
+* The workload queues its input frame once the decoder's first output beat
+  has been taken. After 100 input beats ``STATUS`` must show both directions
+  active, and both enables are then cleared and committed, so each direction
+  stops at the end of its frame and the register port is idle in the steady
+  window. ``+read_latency=N`` runs it at another read latency, and a latency
+  below 1 fails.
+* The steady window opens at the later of the handshakes of the first beat
+  of input line 2 and of output line 2. It closes at the earlier of the
+  handshakes of the first beat of input line H - 2 and of output line
+  h - 2. The run fails when there is no window, or when fewer than three
+  whole line pairs of either direction lie inside it. Inside the window it
+  fails on any of the following:
+
+  * a cycle with ``in_tvalid`` or ``out_tready`` low
+  * a cycle with ``wr_awvalid`` high and ``wr_awready`` low, ``wr_wvalid``
+    high and ``wr_wready`` low, or ``rd_arvalid`` high and ``rd_arready``
+    low
+  * a cycle with ``reg_req`` or ``reg_ack`` high
+  * either direction moving less than one precinct (256 beats) every 473
+    cycles, the pace of the specification's 4,050 precincts a frame at
+    1080p60
+  * ``in_tuser`` or ``out_tuser`` on any beat but the first counted one
+
+* The 1080p60 run shows four display frames, each with its own display lead
+  (the cycles from the frame's first read address to display line 0 of the
+  window) and read latency, as in the table under Figures. A display frame
+  ends with its last beat, and the next frame's lead and latency apply from
+  there. ``+display_lead=N``, ``+read_latency=N`` and ``+display_frames=N``
+  show that many display frames (one by default) at one lead and latency
+  (2,048 and 40 cycles unless given), with no bound on their lag. A read
+  latency below 1 fails.
 
 Details of the reset and configuration runs:
 
@@ -224,55 +264,138 @@ Details of the BIST run:
 Figures
 -------
 
+The values are those of the runs ``test=workload`` and ``test=cea1080`` of
+the bench at ef6da2e.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - run
      - definition
+     - value
+   * - ``steady_from_ns``, ``steady_to_ns``
+     - workload
+     - start and end of the steady window; the power table of the sign-off
+       configuration names both, so the activity for power is taken in that
+       window only
+     - 48,328 and 173,968 ns (14,448 cycles)
    * - ``enc_cycles_per_precinct``
      - workload
-     - core cycles from the completion of the first slot burst of line pair
-       0 to that of line pair H/2 - 2, divided by the precincts of the
-       H/2 - 2 line pairs in between, summed over frames 1 to 3
+     - core cycles between the first-beat handshakes of the first and the
+       last even input line (2 to H - 2) inside the window, divided by the
+       precincts of the line pairs in between; the run fails above 429.2 and
+       below 256
+     - 429.2 (3,219 cycles a line pair, input lines 4 to 12)
    * - ``dec_cycles_per_precinct``
      - workload
-     - core cycles from the first beat of window line 2 to the first beat of
-       window line h - 2, divided by the precincts of the (h - 4)/2 line
-       pairs in between, summed over frames 1 to 3
-   * - ``enc_frame_cycles_per_precinct``
-     - workload
-     - core cycles from the first slot burst of frame 1 to that of frame 3,
-       divided by the 16 slots written in between
-   * - ``dec_frame_cycles_per_precinct``
-     - workload
-     - core cycles from the first read address handshake of decoder frame 1
-       to that of frame 3, divided by the 16 precincts fetched in between
+     - the same over the output lines (2 to h - 2); the run fails above
+       321.1 and below 256
+     - 321.1 (2,408 cycles a line pair, output lines 2 to 14)
    * - ``enc_max_backlog_beats``
      - cea1080
      - largest difference, sampled every cycle, between the beats that the
        line timing has made available and the beats accepted; the run fails
        above 1,024, and on 0, which means the measurement never ran
-   * - ``dec_max_lag_beats``
+     - 610
+   * - ``dec_max_lag_beats`` and the three that name a lead or a latency
      - cea1080
-     - largest difference, sampled every cycle, between the beats that the
-       display has asked for and the beats accepted
+     - largest difference in one display frame, sampled every cycle,
+       between the beats that the display has asked for and the beats
+       accepted
+     - see the table below
 
-The input is offered at one beat a cycle and the output is always ready. The
-first two figures are the steady state inside a frame: they leave out the
-first line pair, whose precincts wait for the pipeline fill, and the last,
-which the encoder sends during the frame's last line. They are the
-throughput figures held against the 473-cycle goal, because a 1,080-line
-frame spreads its start and end over 540 line pairs. The frame figures
-include each frame's start and end as well. Frame 0 is left out of every
-figure. None of them can fall below 256 cycles for ``noise_512x8``, whose line
-pair of 512 beats holds two precincts.
+Both directions in the steady window are inside their frame and past its
+first line pair, with the input offered every cycle and the output always
+ready. The window holds about 4.5 of the encoder's six steady line pairs,
+and the encoder figure uses the four whole pairs inside it. A line pair of
+1,920 pixels holds 7.5 precincts of 256 beats, so neither figure can be
+below 256 cycles at one beat a cycle. The upper bounds are this run's own
+figures on the frozen RTL, so that any loss of throughput fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - display frame
+     - lead (cycles)
+     - read latency (cycles)
+     - figure
+     - value (beats)
+     - the run fails
+   * - 0
+     - 2,048
+     - 40
+     - ``dec_max_lag_beats``
+     - 34
+     - above 35
+   * - 1
+     - 2,120
+     - 40
+     - ``dec_max_lag_lead_2120_beats``
+     - 0
+     - above 0
+   * - 2
+     - 2,048
+     - 4
+     - ``dec_max_lag_latency_4_beats``
+     - 16
+     - above 17
+   * - 3
+     - 2,084
+     - 4
+     - ``dec_max_lag_lead_2084_latency_4_beats``
+     - 0
+     - above 0
+
+The lead of 2,048 cycles is the one that the reference model notes propose,
+and a latency of 40 cycles is that of their decoder schedule. Over eight
+frames at the lead of 2,048 cycles the lag alternates between 34 and 35
+beats at latency 40 and between 16 and 17 beats at latency 4, so each bound
+is the larger of the two. The shortest leads that left no lag in eight
+frames in a row are 2,118 cycles at latency 40, 2,082 at latency 4 and
+2,078 at latency 1 (probe runs with ``+display_lead``, ``+read_latency``
+and ``+display_frames``). The leads of frames 1 and 3 add two cycles to
+these, because a frame's latest beat moves by two cycles from one frame to
+the next.
+
+At the lead of 2,048 cycles the lag depends on the read latency as follows
+(probe runs ``+test=cea1080 +read_latency=N``, range over the frames shown).
+The late beats are the last 40 of window line 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read latency (cycles)
+     - largest lag (beats)
+   * - 1
+     - 14 to 15
+   * - 2
+     - 15 to 16
+   * - 4
+     - 16 to 17
+   * - 8
+     - 18 to 19
+   * - 16
+     - 22 to 23
+   * - 32
+     - 30 to 31
+   * - 40
+     - 34 to 35
+   * - 48
+     - 38 to 39
+   * - 50
+     - 15 to 16
+   * - 52 to 120
+     - 0
+   * - 200
+     - 33 to 34
 
 Line timing is 2,200 beat times in 3,407 core cycles (1,703.5 cycles a line),
-of which the first 960 of each 1,100 are active. The display starts when the
-first beat of the window is offered, and from then asks for one beat in each
-active beat time of the window's lines. Its ``out_tready`` is high only while
-it is owed beats, so a decoder that keeps up gives a lag of 0.
+of which the first 960 of each 1,100 are active. The display asks for beat 0
+of the window a lead after the cycle in which the frame's first read address
+is presented, and from then for one beat in each active beat time of the
+window's lines. Its ``out_tready`` is high only while it is owed beats, so a
+decoder that keeps up gives a lag of 0.
 
 Interpretations
 ---------------
@@ -281,8 +404,14 @@ Where the interface notes leave a choice, the bench takes the following:
 
 * ``ERROR_CLEAR`` bit k (0 to 3) clears ``STATUS`` bit 8 + k, the same bit
   of the field ``STATUS[15:8]``.
-* ``BIST`` done and refused may still show an earlier run, so a run is judged
-  by busy rising after its start and then falling with done set and no fail.
+* ``BIST`` shows the previous start until a new one has crossed and its
+  status has come back, so the bench follows the interface's start
+  procedure. It reads ``BIST`` once, 22 ``reg_clk`` periods after the start's
+  acknowledge. A start that must be taken must show busy there, and one
+  that must be refused must show refused with busy clear. A taken start is
+  then read until busy falls, and must end with done set and the expected
+  fail bits. The start that a core reset cuts short in the BIST run is
+  instead read until busy is seen.
 * Unused ``CTRL`` bits read 0.
 * ``STATUS`` bit 0 stays set until the write response of a frame's last slot
   has arrived, and bit 1 until the frame ends, once its last beat has been
@@ -296,6 +425,8 @@ Not covered
 
 * ``scan_en`` and ``scan_in`` are held low, and ``scan_out`` is not
   checked. ``test_mode`` is raised only at the end of the resets run.
+* The BIST fault runs plant a fault in one macro at a time, so faults in two
+  macros in one BIST run are never tried.
 * The decoder's use of data that arrives with SLVERR is not judged; that
   frame is checked for shape only.
 * A commit of a valid set while one is pending cannot be told apart at the
@@ -303,18 +434,20 @@ Not covered
 * A mix of fields from two configurations that both lie in allowed regions
   (for example the new encoder base with the old decoder base) is not caught
   in the ``reg_rst_n`` sweep.
-* The BIST run checks that every macro passes. No memory fault is injected,
-  so a fail bit stuck at 0 would not be seen. The engine drives the expected
-  value on its write data during reads, and the macro model returns the
-  write data when both enables are set, so a BIST write enable stuck high
-  is not seen either.
 * Apart from the budget sweep, the truncation choice is checked only through
   the model's slots, whose costs rarely sit within a few bits of the budget,
   so an error that moves a precinct's cost by a few bits can pass there.
-* The largest output lag is reported as a figure and not judged. The input
-  backlog is judged against the specification's 1,024 beats, but only in the
-  two six-line frames of ``test=cea1080`` at C = 8, not at a frame's last
-  line at full height.
+* The input backlog is judged against the specification's 1,024 beats, but
+  only in the two six-line frames of ``test=cea1080`` at C = 8, not at a
+  frame's last line at full height.
+* The output lag is judged at read latencies of 4 and 40 cycles only. It
+  does not grow steadily with the latency (see Figures), so a pass at those
+  two latencies bounds no other.
+* The lag-free leads were found for one window, the full 1,920-pixel
+  window of ``full_1920x6``. Other window sizes are not judged.
+* The steady window leaves out the frame's last line pair, in which the
+  encoder produces precincts in both lines, so the power taken from the
+  window may be below that of the frame's end.
 * ``lossless_256x4`` is flat apart from seven beats, so in the runs that use
   it a misplaced window or line mostly goes unseen there. The other cases
   carry varied data.
