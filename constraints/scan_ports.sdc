@@ -18,13 +18,36 @@ set_output_delay {*}$register_outside -max $register_scan_budget [get_ports {sca
 set_output_delay {*}$register_outside -min 0.0 [get_ports {scan_out[15]}]
 
 # SCAN ENABLE
-# The tester changes scan_en within a tenth of the shift period after a
-# chain clock edge, and it is timed against each chain clock. Against the
-# other chain clock, with which it has no phase relation, it is held by the
-# crossing bound of the common constraints, which this budget fits.
-set scan_enable_budget [expr {0.1 * 40.0}]
-
-set_input_delay {*}$core_outside -max $scan_enable_budget [get_ports scan_en]
+# The tester changes scan_en between chain clock pulses, within the same
+# budget as the chains, against each chain clock.
+set_input_delay {*}$core_outside -max $core_scan_budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
-set_input_delay {*}$register_outside -max $scan_enable_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$register_outside -max $register_scan_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$register_outside -min 0.0 -add_delay [get_ports scan_en]
+
+# A scan_en edge is judged against the clock of the flop or clock gate that
+# it reaches. Against the other chain clock, with which it has no phase
+# relation, it keeps a bound of one shift period instead of the crossing
+# bound of the common constraints, which counts the reference pin's clock
+# latency and so cannot hold a tree that reaches 18,814 flops. Hold there is
+# cut by the common constraints. The scan enables exist once the flops are
+# swapped for scan flops.
+set register_scan_enables {}
+set register_names {}
+foreach pin [get_pins -of_objects [all_registers -clock reg_clk]] {
+  set name [get_full_name $pin]
+  if {[string match */SCE $name]} {
+    lappend register_scan_enables $pin
+    dict set register_names $name 1
+  }
+}
+set core_scan_enables {}
+foreach pin [get_pins -hierarchical */SCE] {
+  if {![dict exists $register_names [get_full_name $pin]]} {
+    lappend core_scan_enables $pin
+  }
+}
+if {[llength $register_scan_enables]} {
+  set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $register_scan_enables 40.0
+  set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to $core_scan_enables 40.0
+}

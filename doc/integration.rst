@@ -158,9 +158,12 @@ clocks tied.
      - 115 MHz and 25 MHz
 
 The tester changes ``scan_en`` no earlier than a chain clock edge and no
-later than 4 ns after it, both as seen at the registers' mean clock
-arrival. The block's ``scan_shift`` mode times that budget against
-both chain clocks, for setup and hold at every scan flop and clock gate.
+later than a quarter of the shift period (10 ns) after it, both as seen at
+the registers' mean clock arrival, the budget of the scan ports. The
+block's ``scan_shift`` mode times that budget against both chain clocks,
+for setup and hold at every scan flop and clock gate (``make
+scan-enable-report`` gives the insertion delay and the settle time at each
+corner from the hand-off SPEF).
 
 ``test_mode`` is held high through shift and capture, so both resets come
 straight from their pins, which stay high. The clock gates open with

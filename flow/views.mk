@@ -23,7 +23,7 @@ VIEW_FILES := $(VIEWS)/bixbyite_wfs.gds $(VIEWS)/bixbyite_wfs.lef $(VIEWS)/bixby
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/bixbyite_wfs_$(corner).spef $(VIEWS)/bixbyite_wfs_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS)/bixbyite_wfs_$(mode).sdc)
 
-.PHONY: views check-views check-views-bad
+.PHONY: views check-views check-views-bad scan-enable-report
 
 # The flow stage comes first, so that the database and the filled GDS are
 # current (VIEWS_STAGE= takes them as they are).
@@ -54,6 +54,16 @@ $(VIEWS)/bixbyite_wfs_%.sdc: $(VIEWS)/bixbyite_wfs_slow.spef $(VIEWS)/bixbyite_w
                              $(SDC_FILES) flow/views.tcl flow/views_sdc.tcl
 	mkdir -p $(VIEWS)/logs
 	VIEWS_MODE=$* $(VIEWS_RUN) -log $(VIEWS)/logs/sdc_$*.log flow/views_sdc.tcl || { rm -f $@; exit 1; }
+
+# SCAN ENABLE IN SHIFT
+# The insertion delay of scan_en and the settle time that a tester must
+# allow, at each corner, for the integration notes.
+scan-enable-report: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/scan_enable_$(corner).txt)
+
+$(VIEWS)/scan_enable_%.txt: $(VIEWS)/bixbyite_wfs_%.spef $(VIEWS_DB) $(SDC_FILES) flow/views.tcl flow/views_scan_enable.tcl
+	mkdir -p $(VIEWS)/logs
+	VIEWS_CORNER=$* SCAN_ENABLE_REPORT=$@ $(VIEWS_RUN) -log $(VIEWS)/logs/scan_enable_$*.log flow/views_scan_enable.tcl \
+	  || { rm -f $@; exit 1; }
 
 # VIEWS CHECK
 # Every view is compared with the database it came from: outline, pins and

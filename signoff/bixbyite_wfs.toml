@@ -83,7 +83,7 @@ load_ff = 10
 [[timing.port]]
 name = ["scan_en"]
 modes = ["scan_shift"]
-input_pct = [0.0, 10.0]
+input_pct = [0.0, 25.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
