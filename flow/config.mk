@@ -26,4 +26,4 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_registers.tcl
-export NUM_CORES = 8
+export NUM_CORES = 14
