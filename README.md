@@ -23,12 +23,13 @@ everything.
 RTL.** They come from R30T2, a layout of the RTL and constraints of
 49e9d57. Since then 8376d70 and 3a1cb76 changed `reg_file` (each
 domain's copy of the other domain's reset now qualifies the transfers only
-through two more synchronizer stages, and the requests pass three), 4db76e1
-and 8376d70 time `scan_en` in `scan_shift` and buffer the `scan_in` ports
-after stitching, and ef6da2e moves the power workload to a 1,920-pixel
-steady window at full rate both ways. A run of main's checkout from
-synthesis (R31, flow of 4db76e1) had reached global routing when these
-lines were written; none of its figures are in this file yet.
+through two more synchronizer stages, and the requests pass three), 8376d70
+times `scan_en` in `scan_shift` and buffers the `scan_in` ports
+after stitching (1b45e90 for the bound of `scan_en` against the other
+chain clock), and ef6da2e moves the power workload to a 1,920-pixel steady
+window at full rate both ways. A run of main's checkout from synthesis
+(R31, flow of 81718d9) had not finished when these lines were written, and
+none of its figures are in this file yet.
 
 The turned-macro floorplan (frozen split plan,
 RTL a2fe7ef) now routes clean on main's flow. Two tuning stages after the
@@ -196,7 +197,7 @@ Open (each a row of `signoff/pending` unless noted):
 - Run R31 of main's checkout, with the `reg_file` change, the `scan_en`
   timing and the `scan_in` buffers, has not reached sign-off. Still to be
   measured on it: the `scan_en` insertion delay and the settle time for the
-  integration notes, the static drop in the workload's peak window, and the
+  integration notes (`make scan-enable-report`), the static drop in the workload's peak window, and the
   electrical items, whose pending row is still R30T2's wildcard until the
   items that fail on R31 are known.
 - Four mutant survivors that change no port in any bench run, and a control
@@ -228,7 +229,7 @@ placed database.
 Other targets: `make model` (vertical lifting proof and 1080p60 cycle
 model), `make cases` (regenerates `tests/cases`), the flow stages `make synth`,
 `floorplan`, `scan`, `power`, `place`, `cts`, `spares`, `groute`, `route`,
-`eco`, `antenna`, `cleanup`, `tune`, `tune2`, `final` and `gds`, `make views` (hand-off views), `make picture` and `make picture-routed`, and the own
+`eco`, `antenna`, `cleanup`, `tune`, `tune2`, `final` and `gds`, `make views` (hand-off views), `make scan-enable-report` (insertion delay and settle time of `scan_en` at each corner), `make picture` and `make picture-routed`, and the own
 checks `make check-floorplan`, `check-grid`, `scan-sim`, `scan-capture-sim`,
 `bist-sim`, `xprop-sim`, `check-spares`, `check-decap`, `density-check` and
 `check-views` (each with a `-bad` target
