@@ -111,8 +111,8 @@ fcb48bd for R14E, of a37ed68 and 74974bd for R15 and R16), R14's from
 | output lag at display timing, 1,920-pixel window | 0 beats with a 2,120-cycle lead at read latency 40 (2,084 at 4) | 0 at those leads; 34 beats at a 2,048-cycle lead (16 at latency 4) | bench `test=cea1080` |
 | cells | about 31,000; sign-off's bar 93,000 | 82,924 synthesized without ABC's buffers, which synthesis now removes; 111,309 after the spare stage | synthesis of a2fe7ef, R9 |
 | utilization, aspect | 52%, about 1.6:1 | 57.5% final (R30T2, against the floorplan check's 48% to 56%); 51.6% placed (R15, R16), 56.5% final against the floorplan check's 48% to 56% (R14E; R10E: 56.2%), 1.60 (3,530.40 x 2,211.30 um) | own check on R30T2's final database, `make check-floorplan` on R15 and R16, own check on R14E's final database |
-| coverage | 90% lines and branches | 99.86% and 99.49% | `make check` on a clean clone of aa38cb0 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | `make check` on a clean clone of aa38cb0 |
+| coverage | 90% lines and branches | 99.86% and 99.49% | `make check` on a clean clone of 81718d9 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | `make check` on a clean clone of 81718d9 |
 
 The bench rows come from `signoff run --only lock,design,bench` on d017df2.
 The static drop rows were judged
