@@ -67,8 +67,10 @@ Reset of one domain alone:
 Modes
 -----
 
-``func`` is normal operation. ``scan_shift`` holds ``test_mode`` and
-``scan_en`` at 1 and runs both clocks at 25 MHz from their own ports. Scan
+``func`` is normal operation. ``scan_shift`` holds ``test_mode`` at 1 and
+runs both clocks at 25 MHz from their own ports. ``scan_en`` is 1 while the
+chains shift, and its changes between shift and capture are timed in this
+mode against both clocks. Scan
 chains never mix the two domains. ``mbist`` is functional operation with the
 memory BIST engine driving every macro's BIST port, timed at 115 MHz.
 
