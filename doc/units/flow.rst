@@ -90,7 +90,7 @@ sets the ``core_clk`` period and the value of the test controls.
    * - ``scan_shift``
      - 40 ns
      - 40 ns
-     - 1
+     - ``test_mode`` 1, ``scan_en`` timed
 
 Setup uncertainty is 0.26 ns on ``core_clk`` and 1.0 ns on ``reg_clk``, hold
 uncertainty 0.05 ns on both. Cells and nets carry a 5% derate, early and
@@ -126,14 +126,25 @@ the register nearest that mean.
      - ``reg_clk``
      - 10 / 0 ns
      - 10 fF
+   * - ``scan_en``
+     - both
+     - a quarter of each clock's period / 0
+     - none
 
 The two clocks are asynchronous. Each direction of the crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` at one ``core_clk`` period, with hold
 removed by ``set_false_path -hold``, because the configuration and status
 handshakes hold their data stable until the synchronized request is seen.
 ``core_rst_n`` and ``reg_rst_n`` are bounded the same way at 5 ns; their
-release is timed at the synchronizer outputs. No clock group or full false
-path is used.
+release is timed at the synchronizer outputs. ``scan_en`` against the other
+chain clock is bounded at one shift period on the scan enable pins of each
+clock's registers and gates, because the crossing bound counts the
+reference pin's clock latency and a tree to 18,814 flops cannot meet it. No
+clock group or full false path is used.
+
+The scan flops take ``scan_in`` through a buffer beside each pin, which the
+place stage inserts after stitching, since the port buffering runs before
+the chains exist.
 
 The flow reads ``constraints/func.sdc``. Placement repair runs with the test
 controls left free, so that port buffers and the scan enable tree are built
