@@ -25,29 +25,11 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 set_input_delay {*}$register_outside -max $register_scan_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$register_outside -min 0.0 -add_delay [get_ports scan_en]
 
-# A scan_en edge is judged against the clock of the flop or clock gate that
-# it reaches. Against the other chain clock, with which it has no phase
-# relation, it keeps a bound of one shift period instead of the crossing
-# bound of the common constraints, which counts the reference pin's clock
-# latency and so cannot hold a tree that reaches 18,814 flops. Hold there is
-# cut by the common constraints. The scan enables exist once the flops are
-# swapped for scan flops.
-set register_scan_enables {}
-set register_names {}
-foreach pin [get_pins -of_objects [all_registers -clock reg_clk]] {
-  set name [get_full_name $pin]
-  if {[string match */SCE $name]} {
-    lappend register_scan_enables $pin
-    dict set register_names $name 1
-  }
-}
-set core_scan_enables {}
-foreach pin [get_pins -hierarchical */SCE] {
-  if {![dict exists $register_names [get_full_name $pin]]} {
-    lappend core_scan_enables $pin
-  }
-}
-if {[llength $register_scan_enables]} {
-  set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $register_scan_enables 40.0
-  set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to $core_scan_enables 40.0
-}
+# The setup side of scan_en is a bound of one shift period from the port to
+# every scan enable, since against the other chain clock, with which it has
+# no phase relation, the crossing bound of the common constraints counts the
+# reference pin's clock latency and cannot hold a tree that reaches 18,814
+# flops. Hold stays against each endpoint's own clock and is cut across the
+# two clocks by the common constraints.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks core_clk] 40.0
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk] 40.0

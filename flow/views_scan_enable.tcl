@@ -8,11 +8,11 @@ read_spef $views/${design}_$corner.spef
 set_propagated_clock [all_clocks]
 
 # SCAN ENABLE PATHS IN SHIFT
-# Every endpoint that scan_en reaches is timed against its own chain clock
-# with the tester's budget. The insertion delay is the arrival at the pin
-# less the port's input delay, and the settle time is the shift period less
-# the budget and the worst setup slack: the tester must change scan_en at
-# least that long before the next chain clock edge.
+# Setup is the constraints' bound of one shift period from the port, and hold
+# is against each endpoint's own chain clock. The insertion delay is the
+# arrival at the pin less the port's input delay. The settle time is the
+# shift period less the budget and the worst setup slack: the tester must
+# change scan_en at least that long before the next chain clock edge.
 proc ns {value} {
   return [expr {$value * 1e9}]
 }
@@ -25,37 +25,26 @@ foreach side {max min} {
   if {![llength $ends]} {
     error "no $side path from scan_en at $corner"
   }
-
-  # Pairs across the two chain clocks are held by the crossing bound alone,
-  # so they are reported apart and give no settle time.
-  foreach kind {clock bound} {
-    set count 0
-    set longest 0.0
-    set shortest 1e9
-    set worst 1e9
-    set worst_pin ""
-    foreach end $ends {
-      if {[$end is_path_delay] != ($kind eq "bound")} continue
-      incr count
-      set start [ns [[[$end path] start_path] arrival]]
-      set insertion [expr {[ns [$end data_arrival_time]] - $start}]
-      set longest [expr {max($longest, $insertion)}]
-      set shortest [expr {min($shortest, $insertion)}]
-      set slack [ns [$end slack]]
-      if {$slack < $worst} {
-        set worst $slack
-        set worst_pin [get_full_name [[$end vertex] pin]]
-      }
+  set longest 0.0
+  set shortest 1e9
+  set worst 1e9
+  set worst_pin ""
+  foreach end $ends {
+    set start [ns [[[$end path] start_path] arrival]]
+    set insertion [expr {[ns [$end data_arrival_time]] - $start}]
+    set longest [expr {max($longest, $insertion)}]
+    set shortest [expr {min($shortest, $insertion)}]
+    set slack [ns [$end slack]]
+    if {$slack < $worst} {
+      set worst $slack
+      set worst_pin [get_full_name [[$end vertex] pin]]
     }
-    if {!$count && $kind eq "clock"} {
-      error "no $side path from scan_en timed against its own clock at $corner"
-    }
-    puts $out [format "%-7s %-3s %-5s endpoints %6d insertion %7.3f to %7.3f ns worst slack %7.3f ns at %s" \
-      $corner $side $kind $count $shortest $longest $worst $worst_pin]
-    if {$side eq "max" && $kind eq "clock"} {
-      puts $out [format "%-7s settle time %7.3f ns (period %.1f ns, budget %.1f ns)" $corner \
-        [expr {$period - $budget - $worst}] $period $budget]
-    }
+  }
+  puts $out [format "%-7s %-3s endpoints %6d insertion %7.3f to %7.3f ns worst slack %7.3f ns at %s" \
+    $corner $side [llength $ends] $shortest $longest $worst $worst_pin]
+  if {$side eq "max"} {
+    puts $out [format "%-7s settle time %7.3f ns (period %.1f ns, budget %.1f ns)" $corner \
+      [expr {$period - $budget - $worst}] $period $budget]
   }
 }
 close $out

@@ -136,11 +136,11 @@ The two clocks are asynchronous. Each direction of the crossing is bounded by
 removed by ``set_false_path -hold``, because the configuration and status
 handshakes hold their data stable until the synchronized request is seen.
 ``core_rst_n`` and ``reg_rst_n`` are bounded the same way at 5 ns; their
-release is timed at the synchronizer outputs. ``scan_en`` against the other
-chain clock is bounded at one shift period on the scan enable pins of each
-clock's registers and gates, because the crossing bound counts the
-reference pin's clock latency and a tree to 18,814 flops cannot meet it. No
-clock group or full false path is used.
+release is timed at the synchronizer outputs. The setup side of
+``scan_en`` is bounded at one shift period from the port, because against
+the other chain clock the crossing bound counts the reference pin's clock
+latency and a tree to 18,814 flops cannot meet it; its hold is timed against
+each endpoint's own clock. No clock group or full false path is used.
 
 The scan flops take ``scan_in`` through a buffer beside each pin, which the
 place stage inserts after stitching, since the port buffering runs before
