@@ -160,10 +160,10 @@ clocks tied.
 The tester changes ``scan_en`` no earlier than a chain clock edge and no
 later than a quarter of the shift period (10 ns) after it, both as seen at
 the registers' mean clock arrival, the budget of the scan ports. The
-block's ``scan_shift`` mode times that budget against both chain clocks,
-for setup and hold at every scan flop and clock gate (``make
-scan-enable-report`` gives the insertion delay and the settle time at each
-corner from the hand-off SPEF).
+block's ``scan_shift`` mode times it at every scan flop and clock gate, for
+setup within one shift period of the port and for hold against the
+endpoint's own chain clock (``make scan-enable-report`` gives the insertion
+delay and the settle time at each corner from the hand-off SPEF).
 
 ``test_mode`` is held high through shift and capture, so both resets come
 straight from their pins, which stay high. The clock gates open with
