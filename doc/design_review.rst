@@ -181,8 +181,9 @@ as ``test=NAME`` of the top-level testbench.
        capture pulse.
      - medium
      - ``scan_shift`` holds only ``test_mode``. ``scan_en`` has input delays
-       of a quarter period against both chain clocks, and each edge is
-       judged against the clock of the flop or gate that it reaches.
+       of a quarter period against both chain clocks. Its setup is bounded
+       at one shift period from the port, and its hold is judged against
+       the clock of the flop or gate that it reaches.
      - Sign-off timing in ``scan_shift`` at every corner, with the port
        budget of ``scan_en`` in the sign-off configuration.
    * - A1
