@@ -28,7 +28,7 @@ times `scan_en` in `scan_shift` and buffers the `scan_in` ports
 after stitching (1b45e90 for the bound of `scan_en` against the other
 chain clock), and ef6da2e moves the power workload to a 1,920-pixel steady
 window at full rate both ways. A run of main's checkout from synthesis
-(R31, flow of 81718d9) had not finished when these lines were written, and
+(R31, flow of 3ed6514) had not finished when these lines were written, and
 none of its figures are in this file yet.
 
 The turned-macro floorplan (frozen split plan,
@@ -111,8 +111,8 @@ fcb48bd for R14E, of a37ed68 and 74974bd for R15 and R16), R14's from
 | output lag at display timing, 1,920-pixel window | 0 beats with a 2,120-cycle lead at read latency 40 (2,084 at 4) | 0 at those leads; 34 beats at a 2,048-cycle lead (16 at latency 4) | bench `test=cea1080` |
 | cells | about 31,000; sign-off's bar 93,000 | 82,924 synthesized without ABC's buffers, which synthesis now removes; 111,309 after the spare stage | synthesis of a2fe7ef, R9 |
 | utilization, aspect | 52%, about 1.6:1 | 57.5% final (R30T2, against the floorplan check's 48% to 56%); 51.6% placed (R15, R16), 56.5% final against the floorplan check's 48% to 56% (R14E; R10E: 56.2%), 1.60 (3,530.40 x 2,211.30 um) | own check on R30T2's final database, `make check-floorplan` on R15 and R16, own check on R14E's final database |
-| coverage | 90% lines and branches | 99.86% and 99.49% | `make check` on a clean clone of 81718d9 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | `make check` on a clean clone of 81718d9 |
+| coverage | 90% lines and branches | 99.86% and 99.49% | `make check` on a clean clone of 3ed6514 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | `make check` on a clean clone of 3ed6514 |
 
 The bench rows come from `signoff run --only lock,design,bench` on d017df2.
 The static drop rows were judged
