@@ -513,6 +513,16 @@ global router's total after its congestion iterations.
      - 0 router violations, 0 antenna nets, 0 slew and 1 capacitance miss; sign-off: no short, LVS clean, no antenna net, DRC TM2.c only, one capacitance miss and 11 ports without a buffer
      - 82,924 / 122,558 logic cells in the spares check
      - 3,530 x 2,211
+   * - R31
+     - 3a1cb76
+     - detailed route, the ECO stage running (main's checkout from synthesis, the flow of 3ed6514, 14 threads)
+     - +0.240 placed; -3.724 on global routes; -2.389 routed with no repair
+     - -61.9 on global routes; -29.2 routed
+     - +0.030 fast after the tree
+     - 1,762
+     - 36 router violations (Metal5 shorts)
+     - not read
+     - 3,530 x 2,211
 
 P6 differs from P5 only in ``flow/ties.tcl``: a port tied to a constant had
 been moved off the net named after it, so the written netlist drove that
@@ -559,7 +569,9 @@ ECO box guides off the macros on R23's and R22's routed databases, R25 adds
 the router cleanup stage, and R26 places R21's netlist timing driven
 (``r24_r26_guides_placement.rst``). R26T, R26U, R30T and R30T2 add the two
 tuning stages after the cleanup stage on R26's database
-(``r30_tuning.rst``).
+(``r30_tuning.rst``). R31 is main's checkout from synthesis with the reset
+qualifiers of ``reg_file``, the ``scan_en`` constraints and the ``scan_in``
+buffers (``r31_main_checkout.rst``).
 
 Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 ``p5_setup_repair.rst``, ``p6_signoff_checks.rst``, ``cts7_groute.rst``,
@@ -569,4 +581,4 @@ VDD-to-VSS short), ``r10_route.rst``, ``r10e_eco.rst``, ``r11_low_pairs_raised.r
 ``r13_r14_seeds_and_stacks.rst``, ``r14e_r15_band_order.rst``,
 ``r17_metal3_guides.rst``, ``r19_wire_estimates.rst``,
 ``r22_r23_macro_clock.rst``, ``r24_r26_guides_placement.rst``,
-``r30_tuning.rst``.
+``r30_tuning.rst``, ``r31_main_checkout.rst``.

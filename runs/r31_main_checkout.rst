@@ -1,0 +1,68 @@
+Run R31: main's checkout from synthesis
+=======================================
+
+R31 is the first run of main's checkout from synthesis since R26, on the
+RTL with the new reset qualifiers of ``reg_file`` (3a1cb76), the constraints
+that time ``scan_en`` in ``scan_shift``, the ``scan_in`` buffers of the
+place stage, and every stage at 14 threads (the flow of 3ed6514). It was
+started three times before that commit, and each start was stopped on
+something that its early stages showed.
+
+Starts that were stopped
+------------------------
+
+- At 8376d70 the bench failed both ``bist_fault`` runs ("BIST busy never
+  seen after the start"). The register side's new qualifier stages reset to
+  0, so a BIST start written in the first cycle after both resets fell in
+  their two extra edges and was dropped as a command to a core in reset.
+  3a1cb76 resets them to running, and the place stage was started again.
+- The bounds of ``scan_en`` against the other chain clock named the port
+  with ``-through``. Sign-off's early run on the placed database found that
+  they matched no path ("2 of 11 exceptions match no path in any mode"),
+  and ``-through`` the net made the timer crash in the same run. With the
+  common crossing bound alone, ``scan_en`` missed it by 4.8 ns at the slow
+  corner on the clock tree database, because the bound counts the
+  reference pin's clock latency and the tree reaches 18,814 flops in up to
+  4.96 ns.
+- Bounds that named the 18,872 scan enable pins passed the early run, but
+  every timing tag that carried them printed the pin list, and the arrival
+  measurement of the port budgets reads the tags at every register clock
+  pin. The clock tree stage took 1,774 s (407 s before), and the global
+  route stage's first read of the constraints had not ended after 14
+  minutes, where ``gdb`` showed it sorting the list in
+  ``ExceptionTo::to_string``. Bounded from the port to each clock
+  (3ed6514), the constraints read in 22.6 s after the tree, against 21.4 s
+  for those of 49e9d57.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (14 threads)
+     - figures
+   * - place
+     - 896 s
+     - setup +0.240 ns slow (placement estimate, ideal clocks)
+   * - clock tree
+     - 426 s
+     - 1,173 hold buffers; setup +0.101 ns, hold +0.030 ns fast in every mode
+   * - global route
+     - 834 s
+     - overflow 1,762 (R26: 2,121), 14.20 m of wire; setup -3.724 ns,
+       TNS -61.9 ns; ``scan_shift`` -0.094 ns on the reset pin bound to
+       ``u_reg_file`` shadow registers in test mode; no macro clock
+       advance below 1.15 / 0.55 ns
+   * - detailed route
+     - 1,439 s (R26: 2,975 s at 8 threads)
+     - 36 violations after 12 iterations, all Metal5 shorts (R26: 67);
+       setup -2.389 ns, TNS -29.2 ns before repair (R26: -3.555 ns,
+       -57.7 ns)
+
+Not yet run when this record was written: the ECO, antenna, cleanup and
+tuning stages, the final stage, sign-off and the own checks. The
+``scan_shift`` miss on the reset pin bound is on a path that only test mode
+has (pin, test multiplexer, reset tree). The ECO stage repairs with the test
+controls free, so it sees that path too.
