@@ -60,9 +60,14 @@ Stages
      - 36 violations after 12 iterations, all Metal5 shorts (R26: 67);
        setup -2.389 ns, TNS -29.2 ns before repair (R26: -3.555 ns,
        -57.7 ns)
+   * - ECO
+     - 1,091 s (R26: 1,605 s)
+     - 275 buffers in 361 nets, 115 hold buffers; setup -0.439 ns, TNS
+       -7.0 ns (R26E: -0.785, -8.4 ns); hold +0.139 ns slow, -0.026 ns
+       fast; 134 slew misses (353 before); 28 router violations
 
-Not yet run when this record was written: the ECO, antenna, cleanup and
-tuning stages, the final stage, sign-off and the own checks. The
+Not yet run when this record was written: the antenna, cleanup and tuning
+stages, the final stage, sign-off and the own checks. The
 ``scan_shift`` miss on the reset pin bound is on a path that only test mode
 has (pin, test multiplexer, reset tree). The ECO stage repairs with the test
 controls free, so it sees that path too.
