@@ -65,9 +65,13 @@ Stages
      - 275 buffers in 361 nets, 115 hold buffers; setup -0.439 ns, TNS
        -7.0 ns (R26E: -0.785, -8.4 ns); hold +0.139 ns slow, -0.026 ns
        fast; 134 slew misses (353 before); 28 router violations
+   * - antenna
+     - 2,841 s (R26: 5,567 s)
+     - three rounds, 1,172 antenna nets before (1,981 diodes in the first
+       round), 3 after; 28 router violations; setup -0.149 ns, TNS -1.2 ns
+       on the stage's extraction, hold -0.031 ns fast
 
-Not yet run when this record was written: the antenna, cleanup and tuning
-stages, the final stage, sign-off and the own checks. The
+Not yet run when this record was written: the cleanup and tuning stages, the final stage, sign-off and the own checks. The
 ``scan_shift`` miss on the reset pin bound is on a path that only test mode
 has (pin, test multiplexer, reset tree). The ECO stage repairs with the test
 controls free, so it sees that path too.
