@@ -70,8 +70,12 @@ Stages
      - three rounds, 1,172 antenna nets before (1,981 diodes in the first
        round), 3 after; 28 router violations; setup -0.149 ns, TNS -1.2 ns
        on the stage's extraction, hold -0.031 ns fast
+   * - cleanup
+     - 799 s (R26: 2,344 s)
+     - 30 router iterations: router violations 8 before, 1 after (a
+       Metal5 short between two nets of ``u_dec_line1``); 3 antenna nets
 
-Not yet run when this record was written: the cleanup and tuning stages, the final stage, sign-off and the own checks. The
+Not yet run when this record was written: the tuning stages, the final stage, sign-off and the own checks. The
 ``scan_shift`` miss on the reset pin bound is on a path that only test mode
 has (pin, test multiplexer, reset tree). The ECO stage repairs with the test
 controls free, so it sees that path too.
