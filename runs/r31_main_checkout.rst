@@ -74,8 +74,14 @@ Stages
      - 799 s (R26: 2,344 s)
      - 30 router iterations: router violations 8 before, 1 after (a
        Metal5 short between two nets of ``u_dec_line1``); 3 antenna nets
+   * - first tuning stage
+     - 4,892 s
+     - on the stage's extraction: setup +0.141 ns (-0.149 before), hold
+       +0.022 ns fast (-0.031), 12 slew and 16 capacitance misses (92 and
+       57 before), no router violation, no antenna net (120, 4 and 1 in
+       its three rounds), 2 tie cells added
 
-Not yet run when this record was written: the tuning stages, the final stage, sign-off and the own checks. The
+Not yet run when this record was written: the second tuning stage, the final stage, sign-off and the own checks. The
 ``scan_shift`` miss on the reset pin bound is on a path that only test mode
 has (pin, test multiplexer, reset tree). The ECO stage repairs with the test
 controls free, so it sees that path too.

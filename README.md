@@ -29,10 +29,11 @@ after stitching (1b45e90 for the bound of `scan_en` against the other
 chain clock), and ef6da2e moves the power workload to a 1,920-pixel steady
 window at full rate both ways. A run of main's checkout from synthesis
 (R31, flow of 3ed6514, `runs/r31_main_checkout.rst`) had passed the
-cleanup stage when these lines were written: global route overflow 1,762,
-setup -0.149 ns and hold -0.031 ns on the antenna stage's extraction, one
-router violation and 3 antenna nets before the tuning stages. It has not
-reached the final stage or sign-off, so the table below is still R30T2's.
+first tuning stage when these lines were written: global route overflow
+1,762; after that stage, on its own extraction, setup +0.141 ns, hold
++0.022 ns fast, no router violation, no antenna net, 12 slew and 16
+capacitance misses. It has not reached the final stage or sign-off, so the
+table below is still R30T2's.
 
 The turned-macro floorplan (frozen split plan,
 RTL a2fe7ef) now routes clean on main's flow. Two tuning stages after the
