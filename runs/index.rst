@@ -515,12 +515,12 @@ global router's total after its congestion iterations.
      - 3,530 x 2,211
    * - R31
      - 3a1cb76
-     - first tuning stage, the second running (main's checkout from synthesis, the flow of 3ed6514, 14 threads)
-     - +0.240 placed; -3.724 on global routes; -2.389 routed with no repair; -0.439 after the ECO; -0.149 after the antenna stage; +0.141 after the first tuning stage
+     - both tuning stages, final stage and filled GDS (main's checkout from synthesis, the flow of 3ed6514, 14 threads)
+     - +0.240 placed; -3.724 on global routes; -2.389 routed with no repair; -0.439 after the ECO; -0.149 after the antenna stage; +0.141 after the first tuning stage; -0.019 after the second (one path)
      - -61.9 on global routes; -29.2 routed; -7.0 after the ECO; -1.2 after the antenna stage
-     - +0.030 fast after the tree; -0.026 fast after the ECO; -0.031 after the antenna stage; +0.022 after the first tuning stage
+     - +0.030 fast after the tree; -0.026 fast after the ECO; -0.031 after the antenna stage; +0.022 after the first tuning stage; +0.046 after the second
      - 1,762
-     - 36 router violations routed (Metal5 shorts), 28 after the ECO and the antenna stage, 1 after the cleanup, 0 and no antenna net after the first tuning stage (12 slew, 16 capacitance misses)
+     - 36 router violations routed (Metal5 shorts), 28 after the ECO and the antenna stage, 1 after the cleanup, 0 and no antenna net after the first tuning stage (12 slew, 16 capacitance misses) and after the second (22 slew, no capacitance miss)
      - not read
      - 3,530 x 2,211
 

@@ -80,8 +80,17 @@ Stages
        +0.022 ns fast (-0.031), 12 slew and 16 capacitance misses (92 and
        57 before), no router violation, no antenna net (120, 4 and 1 in
        its three rounds), 2 tie cells added
+   * - second tuning stage
+     - 2,155 s
+     - on the stage's extraction: setup -0.019 ns on one path (+0.141
+       before), hold +0.046 ns fast, 22 slew misses (12 before), no
+       capacitance miss (16), no router violation, no antenna net (30 and
+       4 nets in its two rounds), 8 buffers at long nets
+   * - final, stream, fill
+     - 12 s, 32 s, 151 s
+     - filled GDS written
 
-Not yet run when this record was written: the second tuning stage, the final stage, sign-off and the own checks. The
+Not yet run when this record was written: sign-off and the own checks. The
 ``scan_shift`` miss on the reset pin bound is on a path that only test mode
 has (pin, test multiplexer, reset tree). The ECO stage repairs with the test
 controls free, so it sees that path too.

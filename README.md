@@ -28,11 +28,11 @@ times `scan_en` in `scan_shift` and buffers the `scan_in` ports
 after stitching (1b45e90 for the bound of `scan_en` against the other
 chain clock), and ef6da2e moves the power workload to a 1,920-pixel steady
 window at full rate both ways. A run of main's checkout from synthesis
-(R31, flow of 3ed6514, `runs/r31_main_checkout.rst`) had passed the
-first tuning stage when these lines were written: global route overflow
-1,762; after that stage, on its own extraction, setup +0.141 ns, hold
-+0.022 ns fast, no router violation, no antenna net, 12 slew and 16
-capacitance misses. It has not reached the final stage or sign-off, so the
+(R31, flow of 3ed6514, `runs/r31_main_checkout.rst`) reached the filled
+GDS: global route overflow 1,762; after the second tuning stage, on its
+own extraction, setup -0.019 ns on one path, hold +0.046 ns fast, no router
+violation, no antenna net, 22 slew misses and no capacitance miss. Its
+sign-off and own checks had not run when these lines were written, so the
 table below is still R30T2's.
 
 The turned-macro floorplan (frozen split plan,
