@@ -32,8 +32,26 @@ window at full rate both ways. A run of main's checkout from synthesis
 GDS: global route overflow 1,762; after the second tuning stage, on its
 own extraction, setup -0.019 ns on one path, hold +0.046 ns fast, no router
 violation, no antenna net, 22 slew misses and no capacitance miss. Its
-sign-off and own checks had not run when these lines were written, so the
-table below is still R30T2's.
+sign-off (`--only layout,decks,timing,logic -j 12`) had reported these
+checks when these lines were written, with DRC, LVS, power and drop still
+running and the own checks not run:
+
+- pass: size, placement, structure, antenna, equiv, grid, crossings,
+  macros, corners, and slack but for the two items below (hold and every
+  `scan_shift` item met);
+- fail: setup -0.019 ns on one endpoint in `func` and `mbist` at the slow
+  corner (`u_enc_payload/read_now` to `u_enc_pay0`'s `A_MEN`); parasitics,
+  one spare group's tie net without parasitics (`spare_032_tie0_net`);
+  electrical, 22 slew misses at `u_dec_fetch1`'s `A_BIST_DIN` pins in
+  every mode and corner, no capacitance miss, and 9 `scan_out` ports with
+  no buffer (the `scan_in` ports now have theirs). Each is a row of
+  `signoff/pending`, item by item.
+
+`make scan-enable-report` on R31's hand-off SPEF: `scan_en` reaches its
+18,872 scan enables in 3.27 to 11.38 ns at the slow corner (1.25 to 3.94
+ns fast), with 12.05 ns of setup slack and 2.47 ns (slow) and 0.72 ns
+(fast) of hold slack, so a tester must change it at least 17.95 ns before
+the next chain clock edge. The table below is still R30T2's.
 
 The turned-macro floorplan (frozen split plan,
 RTL a2fe7ef) now routes clean on main's flow. Two tuning stages after the
