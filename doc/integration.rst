@@ -165,6 +165,30 @@ setup within one shift period of the port and for hold against the
 endpoint's own chain clock (``make scan-enable-report`` gives the insertion
 delay and the settle time at each corner from the hand-off SPEF).
 
+.. list-table::
+   :header-rows: 1
+
+   * - corner (run R31)
+     - ``scan_en`` insertion delay
+     - setup slack
+     - hold slack
+     - settle time before the next edge
+   * - slow
+     - 3.27 to 11.38 ns
+     - 12.05 ns
+     - 2.47 ns
+     - 17.95 ns
+   * - typical
+     - 1.99 to 6.63 ns
+     - 19.57 ns
+     - 1.22 ns
+     - 10.44 ns
+   * - fast
+     - 1.25 to 3.94 ns
+     - 23.58 ns
+     - 0.72 ns
+     - 6.42 ns
+
 ``test_mode`` is held high through shift and capture, so both resets come
 straight from their pins, which stay high. The clock gates open with
 ``scan_en`` in shift and follow their functional enables in capture. The
