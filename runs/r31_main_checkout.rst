@@ -90,7 +90,28 @@ Stages
      - 12 s, 32 s, 151 s
      - filled GDS written
 
-Not yet run when this record was written: sign-off and the own checks. The
+Sign-off
+--------
+
+``signoff run signoff/bixbyite_wfs.toml --only layout,decks,timing,logic
+-j 12`` on the filled GDS, as far as it had reported when this record was
+written (DRC, LVS, power and drop still running):
+
+- pass: size, placement, structure, antenna, equiv, grid, crossings,
+  macros, corners; every hold item and every ``scan_shift`` item of slack.
+- slack: setup -0.019 ns in ``func`` and ``mbist`` at the slow corner, one
+  endpoint (``u_enc_payload/read_now`` to ``u_enc_pay0/u_sram/A_MEN``).
+- parasitics: ``spare_032_tie0_net`` has none at any corner.
+- electrical: 22 slew misses in every mode and corner, all at the BIST
+  write data pins of ``u_dec_fetch1`` (worst ``A_BIST_DIN[14]``, 0.9848 ns
+  against 0.5952 ns slow); no capacitance miss; 9 ``scan_out`` ports with
+  no buffer, while every ``scan_in`` port has one.
+
+``make scan-enable-report`` on the hand-off SPEF: ``scan_en`` insertion
+3.27 to 11.38 ns slow, setup slack 12.05 ns, hold slack 2.47 ns slow and
+0.72 ns fast.
+
+Not yet run when this record was written: the own checks. The
 ``scan_shift`` miss on the reset pin bound is on a path that only test mode
 has (pin, test multiplexer, reset tree). The ECO stage repairs with the test
 controls free, so it sees that path too.
