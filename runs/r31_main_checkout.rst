@@ -95,10 +95,14 @@ Sign-off
 
 ``signoff run signoff/bixbyite_wfs.toml --only layout,decks,timing,logic
 -j 12`` on the filled GDS, as far as it had reported when this record was
-written (DRC, LVS, power and drop still running):
+written (DRC and LVS still running):
 
-- pass: size, placement, structure, antenna, equiv, grid, crossings,
-  macros, corners; every hold item and every ``scan_shift`` item of slack.
+- pass: size, placement, structure, antenna, equiv, rtl, grid, routing,
+  crossings, macros, corners, power (activity from 48,328 to 173,968 ns of
+  the workload), clocks, sdc, constrained, exceptions; every hold item and
+  every ``scan_shift`` item of slack.
+- ir: VSS 1.6448% in the peak window against 1.6% (19.7 mV at
+  ``u_dec_coef0``), VDD 1.46%.
 - slack: setup -0.019 ns in ``func`` and ``mbist`` at the slow corner, one
   endpoint (``u_enc_payload/read_now`` to ``u_enc_pay0/u_sram/A_MEN``).
 - parasitics: ``spare_032_tie0_net`` has none at any corner.

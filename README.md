@@ -33,12 +33,16 @@ GDS: global route overflow 1,762; after the second tuning stage, on its
 own extraction, setup -0.019 ns on one path, hold +0.046 ns fast, no router
 violation, no antenna net, 22 slew misses and no capacitance miss. Its
 sign-off (`--only layout,decks,timing,logic -j 12`) had reported these
-checks when these lines were written, with DRC, LVS, power and drop still
-running and the own checks not run:
+checks when these lines were written, with DRC and LVS still running and
+the own checks not run:
 
-- pass: size, placement, structure, antenna, equiv, grid, crossings,
-  macros, corners, and slack but for the two items below (hold and every
-  `scan_shift` item met);
+- pass: size, placement, structure, antenna, equiv, rtl, grid, routing,
+  crossings, macros, corners, power, clocks, sdc, constrained, exceptions,
+  and slack but for the two items below (hold and every `scan_shift` item
+  met);
+- fail: static drop in the workload's peak window (both directions at full
+  rate on 1,920-pixel noise), VSS 1.6448% against 1.6% (VDD 1.46%), which
+  the grid has not been mended for;
 - fail: setup -0.019 ns on one endpoint in `func` and `mbist` at the slow
   corner (`u_enc_payload/read_now` to `u_enc_pay0`'s `A_MEN`); parasitics,
   one spare group's tie net without parasitics (`spare_032_tie0_net`);
