@@ -95,10 +95,10 @@ Sign-off
 
 ``signoff run signoff/bixbyite_wfs.toml --only layout,decks,timing,logic
 -j 12`` on the filled GDS, as far as it had reported when this record was
-written (DRC and LVS still running):
+written (DRC still running):
 
 - pass: size, placement, structure, antenna, equiv, rtl, grid, routing,
-  crossings, macros, corners, power (activity from 48,328 to 173,968 ns of
+  lvs, crossings, macros, corners, power (activity from 48,328 to 173,968 ns of
   the workload), clocks, sdc, constrained, exceptions; every hold item and
   every ``scan_shift`` item of slack.
 - ir: VSS 1.6448% in the peak window against 1.6% (19.7 mV at

@@ -33,11 +33,11 @@ GDS: global route overflow 1,762; after the second tuning stage, on its
 own extraction, setup -0.019 ns on one path, hold +0.046 ns fast, no router
 violation, no antenna net, 22 slew misses and no capacitance miss. Its
 sign-off (`--only layout,decks,timing,logic -j 12`) had reported these
-checks when these lines were written, with DRC and LVS still running and
-the own checks not run:
+checks when these lines were written, with DRC still running and the own
+checks not run:
 
 - pass: size, placement, structure, antenna, equiv, rtl, grid, routing,
-  crossings, macros, corners, power, clocks, sdc, constrained, exceptions,
+  LVS, crossings, macros, corners, power, clocks, sdc, constrained, exceptions,
   and slack but for the two items below (hold and every `scan_shift` item
   met);
 - fail: static drop in the workload's peak window (both directions at full
