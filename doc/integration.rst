@@ -60,8 +60,10 @@ Supply
 The grid uses Metal1 rails, Metal5 straps and TopMetal1 straps, and
 nothing of the block is above TopMetal1. Every macro has TopMetal1 straps of
 its own over its supply windows, so the straps do not stand at a regular
-pitch. Supply enters at five taps per rail on TopMetal1, at the centre and
-the quarter points of the core, each on the nearest strap of its net, with
+pitch. Supply enters at five taps per rail on TopMetal1, each on the
+nearest strap of its net: one at the centre of the core, a west pair at a
+quarter of its width and an east pair at 0.82 of it (the decoder's half
+draws more), both pairs at a quarter and three quarters of its height, with
 every VSS tap 50 um above its VDD tap. The taps are the only supply pins of
 the abstract: each is a 15 x 15 um square of TopMetal1 on its strap, and
 every other part of TopMetal1 is obstructed. The drop analysis of sign-off

@@ -75,10 +75,21 @@ tune2: tune
 	  TUNE_ROUTE_ITERATIONS=$(TUNE_ROUTE_ITERATIONS) TUNE_ANTENNA_ROUNDS=$(TUNE_ANTENNA_ROUNDS) TUNE_BOX_PASSES=$(TUNE_BOX_PASSES) \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_7_tune2.log flow/tune2.tcl
 
-final: tune2
+# Rule-based repairs of the misses that the tuning rounds leave, and nets
+# named for routing again (see flow/mend.tcl).
+.PHONY: mend
+
+mend: tune2
+	$(STAGE) $(FLOW_BUILD)/5_8_mend.sha256 $(FLOW_BUILD)/5_8_mend.odb \
+	  $(FLOW_BUILD)/5_7_tune2.sha256 flow/setup.tcl flow/layer_rc.tcl flow/mend.tcl flow/tune_lib.tcl flow/eco_guides.tcl flow/extract.tcl flow/report.tcl $(SDC_FILES) -- \
+	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
+	  TUNE_ROUTE_ITERATIONS=$(TUNE_ROUTE_ITERATIONS) TUNE_ANTENNA_ROUNDS=$(TUNE_ANTENNA_ROUNDS) TUNE_BOX_PASSES=$(TUNE_BOX_PASSES) \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_8_mend.log flow/mend.tcl
+
+final: mend
 	$(STAGE) $(FLOW_BUILD)/6_final.sha256 $(FLOW_BUILD)/6_final.v \
-	  $(FLOW_BUILD)/5_7_tune2.sha256 flow/setup.tcl flow/layer_rc.tcl flow/final.tcl $(SDC_FILES) -- \
-	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" ROUTED_STAGE=5_7_tune2 \
+	  $(FLOW_BUILD)/5_8_mend.sha256 flow/setup.tcl flow/layer_rc.tcl flow/final.tcl $(SDC_FILES) -- \
+	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" ROUTED_STAGE=5_8_mend \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
 
 # stream(DEF, LEF files, GDS files, output)

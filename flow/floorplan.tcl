@@ -100,8 +100,8 @@ switch $variant {
 # netlist of run R7, with the encoder line streets 15.36 um narrower each and
 # the coefficient street 30.72 um wider, because run R8's placement put 515
 # nets through the coefficient mouth against its budget of 509. The pins and
-# the supply taps are placed from these positions and must not move again,
-# so a netlist change no longer shifts them, and the floorplan check holds
+# the straps that carry the supply taps are placed from these positions, so
+# a netlist change no longer shifts them, and the floorplan check holds
 # every mouth to its budget after placement.
 #
 # The precinct pair stands between the encoder and decoder line pairs, and

@@ -199,10 +199,16 @@ if {$grid_faults} {
 }
 
 # TAPS
-# Five feed points a rail on TopMetal1, at the centre and the quarter points
-# of the core, each on the nearest strap of its net. The chip's TopMetal2
-# straps run east to west, one over each tap, so every VSS tap stands 50 um
-# above its VDD tap.
+# Five feed points a rail on TopMetal1, each on the nearest strap of its net:
+# one at the centre of the core, a west pair at a quarter of its width and
+# an east pair at 0.82 of it, both pairs at a quarter and three quarters of
+# its height. The decoder's half draws more: with the east pair at three
+# quarters (run R31), the strip east of it, fed only sideways through the
+# Metal5 straps, dropped 17 to 19.7 mV on VSS in the peak window against 10
+# to 12 mV west of the west pair. With the east pair at 0.82 the drop
+# east and between the centre and the east pair is balanced (16.6 and
+# 15.5 mV). The chip's TopMetal2 straps run east to west, one over each tap
+# row, so every VSS tap stands 50 um above its VDD tap.
 set report [open $build/reports/2_power_taps.txt w]
 puts $report "net layer x_um y_um"
 foreach net {VDD VSS} {
@@ -215,7 +221,7 @@ foreach net {VDD VSS} {
     }
   }
   set centres [lsort -real -unique $centres]
-  foreach {fx fy} {0.25 0.25 0.75 0.25 0.5 0.5 0.25 0.75 0.75 0.75} {
+  foreach {fx fy} {0.25 0.25 0.82 0.25 0.5 0.5 0.25 0.75 0.82 0.75} {
     set want [expr {$core_x0 + $fx * ($core_x1 - $core_x0)}]
     set best [lindex $centres 0]
     foreach x $centres {

@@ -94,8 +94,9 @@ Sign-off
 --------
 
 ``signoff run signoff/bixbyite_wfs.toml --only layout,decks,timing,logic
--j 12`` on the filled GDS, as far as it had reported when this record was
-written (DRC still running):
+-j 12`` on the filled GDS, with the taps at the quarter points (the DRC
+check's verdict came from ``--only drc -j 4`` on the same GDS, since the
+first run was stopped by the session's end while it ran):
 
 - pass: size, placement, structure, antenna, equiv, rtl, grid, routing,
   lvs, crossings, macros, corners, power (activity from 48,328 to 173,968 ns of
@@ -106,16 +107,40 @@ written (DRC still running):
 - slack: setup -0.019 ns in ``func`` and ``mbist`` at the slow corner, one
   endpoint (``u_enc_payload/read_now`` to ``u_enc_pay0/u_sram/A_MEN``).
 - parasitics: ``spare_032_tie0_net`` has none at any corner.
-- electrical: 22 slew misses in every mode and corner, all at the BIST
-  write data pins of ``u_dec_fetch1`` (worst ``A_BIST_DIN[14]``, 0.9848 ns
-  against 0.5952 ns slow); no capacitance miss; 9 ``scan_out`` ports with
-  no buffer, while every ``scan_in`` port has one.
+- electrical: 22 slew misses in every mode and corner, at macro input
+  pins: ``A_BIST_DIN[14]`` to ``[20]`` of ``u_dec_fetch1``, ``u_enc_line3``
+  and ``u_dec_line0`` (worst ``u_dec_fetch1`` ``A_BIST_DIN[14]``, 0.9848 ns
+  against 0.5952 ns slow) and ``A_DIN[42]`` of ``u_enc_line3`` (0.8216 ns).
+  Each of the four nets ran from its driver at the street's mouth round
+  the macros, with 325 to 437 fF of wire (``u_enc_line3``'s BIST data net
+  by way of the die's north edge). No capacitance miss; 9 ``scan_out``
+  ports with no buffer, while every ``scan_in`` port has one.
+- drc: no marker but TM2.c, the chip's global TopMetal2 minimum (``tool:``
+  row, tried again on this GDS); front, back, well and density decks ran.
 
 ``make scan-enable-report`` on the hand-off SPEF: ``scan_en`` insertion
 3.27 to 11.38 ns slow, setup slack 12.05 ns, hold slack 2.47 ns slow and
 0.72 ns fast.
 
-Not yet run when this record was written: the own checks. The
+Own checks on the final database and netlist (``make`` of each target,
+with ``SPARES_DB``, ``DECAP_DB`` and ``NETLIST_DB`` set to
+``6_final.odb``):
+
+- floorplan (final): fails on utilization, 57.7% against 48% to 56%, and on
+  the south mouth of the ``u_enc_pay0`` street, 453 nets against its budget
+  of 441 (buffers of the ECO and tuning stages); every other mouth is
+  within its budget, the 16 chains run from ``scan_in`` to ``scan_out``.
+- spares: fails, 1,971 spare gates in 219 groups are 1.60% of 123,469 logic
+  cells (1.8% to 2.2%), and 56 logic cells have no group within 150 um;
+  its bad case fails as it should.
+- decap: passes; its bad case fails.
+- scan shift (16 chains, 18,820 scan flops), four-state run, scan capture
+  and BIST on the netlist (5 cases, a stuck-at and a coupling fault planted
+  in each macro size): pass; each bad case fails.
+- The density, stream and views checks were run on the mended layout
+  (``r31m_mend.rst``) instead.
+
+The
 ``scan_shift`` miss on the reset pin bound is on a path that only test mode
 has (pin, test multiplexer, reset tree). The ECO stage repairs with the test
 controls free, so it sees that path too.

@@ -127,12 +127,11 @@ reason = "in test mode the reset synchronizers are bypassed and the pins drive t
 # Activity is counted only in the window that the workload prints, where both
 # directions run at full rate on 1,920-pixel noise, the peak workload.
 # The five taps per rail of the integration notes, as the power stage reports them
-# (2_power_taps.txt) for the band order of run R15 on; the centre pair moved
-# from 1761.46 and 1744.18 um (run R9) with the straps that serve the macros.
+# (2_power_taps.txt), with the east pair at 0.82 of the core width.
 
 [power]
 workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
-sources.VDD = [["TopMetal1", 884.39, 556.60], ["TopMetal1", 2636.80, 556.60], ["TopMetal1", 1770.68, 1105.65], ["TopMetal1", 884.39, 1654.69], ["TopMetal1", 2636.80, 1654.69]]
-sources.VSS = [["TopMetal1", 904.39, 606.60], ["TopMetal1", 2619.52, 606.60], ["TopMetal1", 1753.40, 1155.65], ["TopMetal1", 904.39, 1704.69], ["TopMetal1", 2619.52, 1704.69]]
+sources.VDD = [["TopMetal1", 884.39, 556.60], ["TopMetal1", 2914.42, 556.60], ["TopMetal1", 1770.68, 1105.65], ["TopMetal1", 884.39, 1654.69], ["TopMetal1", 2914.42, 1654.69]]
+sources.VSS = [["TopMetal1", 904.39, 606.60], ["TopMetal1", 2897.14, 606.60], ["TopMetal1", 1753.40, 1155.65], ["TopMetal1", 904.39, 1704.69], ["TopMetal1", 2897.14, 1704.69]]

@@ -8,7 +8,7 @@ router cleanup, two smaller repair rounds (tuning) and the final stage. Each
 stage starts from the database of the stage before it and writes its own
 under ``build/bixbyite_wfs/``. The make targets are ``synth``,
 ``floorplan``, ``scan``, ``power``, ``place``, ``cts``, ``spares``,
-``groute``, ``route``, ``eco``, ``antenna``, ``cleanup``, ``tune``, ``tune2``, ``final`` and ``gds``, each
+``groute``, ``route``, ``eco``, ``antenna``, ``cleanup``, ``tune``, ``tune2``, ``mend``, ``final`` and ``gds``, each
 depending on the one before.
 
 .. list-table::
@@ -334,10 +334,18 @@ window of ``u_enc_pay0`` from a copy and passes only when the check then
 reports all 64 of that macro's ``VDD!`` strips.
 
 Supply enters at five taps a rail on TopMetal1, under the chip's TopMetal2
-straps: at the centre and the quarter points of the core, each on the
-nearest strap of its net, with every VSS tap 50 um above its VDD tap so that
-east-west TopMetal2 straps can serve both. The positions are written to
-``build/bixbyite_wfs/reports/2_power_taps.txt``.
+straps, each on the nearest strap of its net: one at the centre of the
+core, a west pair at a quarter of its width and an east pair at 0.82 of it,
+both pairs at a quarter and three quarters of its height, with every VSS tap
+50 um above its VDD tap so that east-west TopMetal2 straps can serve both.
+The east pair stands east of the three-quarter point because the decoder's
+half draws more: on R31's final layout, in the workload's peak window, the
+strip east of taps at three quarters dropped up to 19.7 mV on VSS (1.6448%)
+against 10 to 12 mV west of the west pair; with the east pair at 0.82 the
+same layout and activity drop 16.6 mV on VSS (1.3862%) and 13.7 mV on VDD
+(1.1427%), with the region between the centre and the east pair at 15.5 mV
+(sign-off's ir check with those sources, run as a probe). The positions are
+written to ``build/bixbyite_wfs/reports/2_power_taps.txt``.
 
 Scan
 ----
@@ -701,6 +709,18 @@ Detailed route and post-route stages
        the layer they break (guides there, every layer only over their
        pins' gcells), before and after three antenna rounds; extraction and
        timing
+   * - ``mend``
+     - ``flow/mend.tcl``, ``tune_lib.tcl``
+     - ``5_8_mend.odb``
+     - on the second tuning stage's extracted parasitics: setup repair by
+       cell sizing alone (0.03 ns margin); a buffer beside the macro edge
+       for the pins of one net on one edge wherever a macro input pin is
+       over its slew limit at the slow corner; a buffer beside each
+       ``scan_out`` pin whose net reaches more than one cell pin; nets
+       named in the script laid again (``spare_032_tie0_net``, whose wire
+       the extractor could not follow); legalization with old cells
+       locked, wires removed only from the nets that changed, routing,
+       antenna rounds and box passes as in ``tune2``, extraction and timing
    * - ``final``, ``gds``
      - ``flow/final.tcl``, ``stream.py``, ``fill.py``
      - ``6_final.odb``, ``6_final.gds``
