@@ -18,9 +18,14 @@
 #    than one cell pin gets a buffer beside its pin, as the place stage gives
 #    each scan_in port.
 # 4. Extraction: the extractor found no path from the driver to five of the
-#    loads of spare_032_tie0_net. The net's wire had a branch that starts at
-#    a load pin and ends on the wire's trunk, which the extractor does not
-#    join. Each net named in REROUTE_NETS is laid again.
+#    loads of spare_032_tie0_net, a tie net whose tie cell stood 22 um
+#    north of its loads. Its wire joined two branches to the trunk by a via
+#    and a segment end in the middle of trunk segments, which the extractor
+#    does not join. With only the wire removed, the router laid it the same
+#    way again. The driver of each net named in reroute_nets now moves to
+#    its loads' centroid (the legalizer takes it to the nearest free site)
+#    and the net is laid again; on the stage's database that gave a tree
+#    that reaches all eight loads.
 source flow/setup.tcl
 read_stage 5_7_tune2
 source flow/report.tcl
@@ -175,14 +180,38 @@ foreach bterm [$block getBTerms] {
 }
 puts "mend: $port_buffers scan_out port buffers"
 
-# LEGALIZATION: only new and resized cells move
+# 4. NAMED NETS: each driver moves to its loads' centroid
+foreach name $reroute_nets {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  if {$net eq "NULL" || $driver eq "NULL"} {
+    error "mend: net $name or its driver is missing"
+  }
+  set sx 0
+  set sy 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [iterm_point $iterm] x y
+      incr sx $x
+      incr sy $y
+      incr loads
+    }
+  }
+  set inst [$driver getInst]
+  $inst setLocation [expr {$sx / $loads}] [expr {$sy / $loads}]
+  puts "mend: [$inst getName] moved to the centroid of the $loads loads of $name"
+}
+
+# LEGALIZATION: only new, resized and moved cells move
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
     continue
   }
-  if {[lindex [dict get $cells_before $name] 3] eq [[$inst getMaster] getName]} {
+  set was [dict get $cells_before $name]
+  if {[lindex $was 3] eq [[$inst getMaster] getName] && [lrange $was 0 1] eq [$inst getLocation]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -315,7 +344,7 @@ puts $summary "antenna nets after $antennas_after"
 puts $summary "cells resized $resized"
 puts $summary "buffers beside macro pins $macro_buffers"
 puts $summary "scan_out port buffers $port_buffers"
-puts $summary "nets laid again by name: $reroute_nets"
+puts $summary "nets laid again by name, their drivers moved to their loads: $reroute_nets"
 puts $summary "antenna rounds $rounds"
 puts $summary "last passes $passes"
 close $summary

@@ -716,9 +716,11 @@ Detailed route and post-route stages
        cell sizing alone (0.03 ns margin); a buffer beside the macro edge
        for the pins of one net on one edge wherever a macro input pin is
        over its slew limit at the slow corner; a buffer beside each
-       ``scan_out`` pin whose net reaches more than one cell pin; nets
-       named in the script laid again (``spare_032_tie0_net``, whose wire
-       the extractor could not follow); legalization with old cells
+       ``scan_out`` pin whose net reaches more than one cell pin; the
+       driver of each net named in the script moved to its loads' centroid
+       and the net laid again (``spare_032_tie0_net``, whose wire the
+       extractor could not follow, and which the router laid the same way
+       when only its wire was removed); legalization with old cells
        locked, wires removed only from the nets that changed, routing,
        antenna rounds and box passes as in ``tune2``, extraction and timing
    * - ``final``, ``gds``

@@ -457,3 +457,18 @@ Not covered
   first group, and only if lane 0 takes none. ``enc_hlift`` always grants
   lane 0 in that cycle, because its luma level 1 high band is on lane 0 and
   fills its first group at least two steps before any lane 1 band.
+* Four mutants of sign-off's mutant run survive every bench run (run R31M,
+  26 of 30 killed, the bar being 85%). Each is listed with what is known of
+  it; none has a test that kills it yet.
+
+  - ``u_enc_rate`` row clock gate 5 with its enable stuck at 1 (row 5 of
+    the row queue then takes every row's data), ``u_dec_fetch.read_tag``
+    inverted, and ``dframe_start`` stuck at 1 in the logic of
+    ``u_dec_crop.beat_final``: not analysed.
+  - ``u_reg_file.u_sync_register_reset`` never reset: the copy of the
+    register reset in the core domain then never blocks the configuration
+    capture. The snapshot has no reset, so in a zero-delay run a capture
+    during a register reset loads the committed set whole, which the
+    specification allows; the copy guards against a capture whose enable
+    changes inside a ``core_clk`` edge's setup window, which no run here
+    can show (design review, S6).
