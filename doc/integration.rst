@@ -106,7 +106,25 @@ Clocks
 The clocks need no phase relation, because every crossing inside the block
 is a synchronized handshake. The block's own trees are in the timing model
 as the clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path``, and
-the chip's tree allows for that latency at the ports.
+the chip's tree allows for that latency at the ports. On run R31M
+(sign-off's clocks check, mean arrival at the port registers, from the
+clock pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk``
+     - ``reg_clk``
+   * - slow
+     - 5.38 ns (port registers within 0.14 ns of it)
+     - 1.68 ns (within 0.27 ns)
+   * - typical
+     - 3.38 ns (within 0.09 ns)
+     - 1.07 ns (within 0.17 ns)
+   * - fast
+     - 2.26 ns (within 0.06 ns)
+     - 0.73 ns (within 0.11 ns)
 
 Port budgets follow the specification's limits: 3.5 ns outside the block on
 both video streams, 4.3 ns on both AXI ports and 18 ns on the register port,
@@ -170,19 +188,19 @@ delay and the settle time at each corner from the hand-off SPEF).
 .. list-table::
    :header-rows: 1
 
-   * - corner (run R31)
+   * - corner (run R31M)
      - ``scan_en`` insertion delay
      - setup slack
      - hold slack
      - settle time before the next edge
    * - slow
      - 3.27 to 11.38 ns
-     - 12.05 ns
+     - 12.04 ns
      - 2.47 ns
-     - 17.95 ns
+     - 17.96 ns
    * - typical
      - 1.99 to 6.63 ns
-     - 19.57 ns
+     - 19.56 ns
      - 1.22 ns
      - 10.44 ns
    * - fast

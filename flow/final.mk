@@ -156,10 +156,13 @@ density-check: gds
 	$(call density_rules,$(FLOW_BUILD)/6_final.gds,6_density)
 
 # Passes only when the check fails on the streamed GDS before fill.
+# The broken input is the GDS before fill: it must fail on the active fill
+# and on the global Metal2 minimum (R31M: 16.78% against 35%). TopMetal1
+# without fill is above its minimum since the macro straps (R31M: 33.60%).
 density-check-bad: gds
 	! { $(call density_rules,$(FLOW_BUILD)/6_final_streamed.gds,bad_density); } > $(FLOW_BUILD)/reports/bad_density.txt
 	grep -q "^AFil.g 1" $(FLOW_BUILD)/reports/bad_density.txt
-	grep -q "^TM1.c 1" $(FLOW_BUILD)/reports/bad_density.txt
+	grep -q "^M2.j 1" $(FLOW_BUILD)/reports/bad_density.txt
 	grep -q "^DENSITY CHECK FAILED" $(FLOW_BUILD)/reports/bad_density.txt
 
 # NET NAME ECO

@@ -523,6 +523,16 @@ global router's total after its congestion iterations.
      - 36 router violations routed (Metal5 shorts), 28 after the ECO and the antenna stage, 1 after the cleanup, 0 and no antenna net after the first tuning stage (12 slew, 16 capacitance misses) and after the second (22 slew, no capacitance miss)
      - not read
      - 3,530 x 2,211
+   * - R31M
+     - 3a1cb76
+     - R31's second tuning stage through the mend stage (``flow/mend.tcl``), final stage and filled GDS, east taps at 0.82 (flow of 6bf05c1)
+     - +0.147 after the mend stage; sign-off: +0.380 (``scan_shift`` +0.333)
+     - 0
+     - +0.012 fast after the mend stage; sign-off: +0.046
+     - 1,762 (R31's)
+     - 0 router violations, 0 antenna nets, no slew or capacitance miss; sign-off OPEN: DRC TM2.c only, LVS clean, drop VSS 1.386% and VDD 1.143%
+     - 83,070 / 123,493 logic cells in the spares check
+     - 3,530 x 2,211
 
 P6 differs from P5 only in ``flow/ties.tcl``: a port tied to a constant had
 been moved off the net named after it, so the written netlist drove that
@@ -571,7 +581,9 @@ the router cleanup stage, and R26 places R21's netlist timing driven
 tuning stages after the cleanup stage on R26's database
 (``r30_tuning.rst``). R31 is main's checkout from synthesis with the reset
 qualifiers of ``reg_file``, the ``scan_en`` constraints and the ``scan_in``
-buffers (``r31_main_checkout.rst``).
+buffers (``r31_main_checkout.rst``). R31M takes R31's database through
+the mend stage, with the east supply taps at 0.82 of the core width
+(``r31m_mend.rst``).
 
 Records: ``p1_first_placement.rst``, ``p3_gain_buffering.rst``,
 ``p5_setup_repair.rst``, ``p6_signoff_checks.rst``, ``cts7_groute.rst``,
@@ -581,4 +593,4 @@ VDD-to-VSS short), ``r10_route.rst``, ``r10e_eco.rst``, ``r11_low_pairs_raised.r
 ``r13_r14_seeds_and_stacks.rst``, ``r14e_r15_band_order.rst``,
 ``r17_metal3_guides.rst``, ``r19_wire_estimates.rst``,
 ``r22_r23_macro_clock.rst``, ``r24_r26_guides_placement.rst``,
-``r30_tuning.rst``, ``r31_main_checkout.rst``.
+``r30_tuning.rst``, ``r31_main_checkout.rst``, ``r31m_mend.rst``.
