@@ -284,16 +284,17 @@ precinct per 473 cycles.
   precinct. Every truncation level is summed while the groups arrive, C
   levels a cycle (C = ``CANDIDATES_PER_PASS``), so the choice is ready within
   8 x 16/C + 8 cycles of a precinct's last group and the period is set by
-  the packer for C from 4 to 16. The plan's GCLI table and its extra passes
+  the packer for C = 8 and 16. The plan's GCLI table and its extra passes
   are not built (see the design review record, A1). At full input rate the
   period is longer, because while the packer reads one precinct macro the
   groups can only be written to the other, so an even line takes at most
   half a beat a cycle, and a precinct needs at least 128 + 256 = 384 cycles
   of input. At a width of 1,920 the RTL takes 429.2 cycles a precinct (3,219
-  cycles a line pair at C = 8, bench ``test=workload``). ``enc_group`` keeps
-  one queue per lane, so a group that waits for the other macro holds back
-  the groups behind it, and the write cycles lost grow with the columns in a
-  line pair. This is within the 473 cycles that 1080p60 needs.
+  cycles a line pair at C = 8, bench ``test=workload``; the same run at C = 4
+  gives 440.4). ``enc_group`` keeps one queue per lane, so a group that waits
+  for the other macro holds back the groups behind it, and the write cycles
+  lost grow with the columns in a line pair. This is within the 473 cycles
+  that 1080p60 needs.
 * Decoder period. The unpacker takes one group a cycle, 256 cycles a full
   precinct. The inverse transforms set the pace, and at a width of 1,920 the
   RTL takes 321.1 cycles a precinct (2,408 cycles a line pair, bench
@@ -348,7 +349,7 @@ RTL freeze
 
 The RTL is frozen at commit f23fdbd. From there on an RTL change needs a
 reason from a report, a review or a failing test, and its commit names that
-reason. Three have been made since:
+reason. Four have been made since:
 
 * each SRAM wrapper takes the BIST background as one bit and returns a
   two-bit read reduction, because the street mouths of the turned-macro
@@ -359,6 +360,13 @@ reason. Three have been made since:
 * ``enc_vlift`` closes a one-cycle bubble that held a full input at half
   rate, because the bench measured a backlog of 1,101 beats against the
   1,024 of this specification
+* ``reg_file`` lets each copy of the other domain's reset reach the
+  configuration capture, the sender and the status receiver only through
+  two more stages clocked by the clock they gate, passes both requests
+  through three stages, and resets the register side's qualifier to running,
+  because a register reset inside the setup and hold window of the core edge
+  that captured a transfer could load part of the configuration set or leave
+  a register metastable (design review record, S6)
 
 The outline recorded at freeze comes from the floorplan of run P7, and
 every later floorplan keeps it:

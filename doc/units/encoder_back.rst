@@ -143,10 +143,12 @@ This changes what ``CANDIDATES_PER_PASS`` sets:
   C/4 groups a cycle: one at C = 4, two at C = 8 and four at C = 16.
 * There are 16 accumulators for every C, and the chosen level does not
   depend on C.
-* The encoder period stays set by the packer, 259 cycles a precinct plus the
-  waits of the ping-pong and the row queue. At C = 4 the engine is slower than
-  an intake of two groups a cycle and ``rate_space`` holds ``enc_group`` off
-  for a few cycles a precinct (263 cycles against 260 in the period runs).
+* At C = 8 and 16 the encoder period is set by the packer, 259 cycles a
+  precinct plus the waits of the ping-pong and the row queue. At C = 4 the
+  engine is slower than an intake of two groups a cycle and ``rate_space``
+  holds ``enc_group`` off for a few cycles a precinct (263 cycles against 260
+  in the period runs; 440.4 against 429.2 at C = 8 in bench
+  ``test=workload`` at full input rate).
   Above C = 8 there is nothing to gain, because the free cycles of the
   ping-pong limit the intake to about one group a cycle while the packer
   runs.
@@ -157,7 +159,7 @@ In the specification, the encoder period bullet of Throughput and schedule
 then reads: the packer takes one group a cycle, 256 cycles a full precinct,
 and every truncation level is summed while the groups arrive, C levels a
 cycle, so the choice is ready within 8 x 16/C + 8 cycles of a precinct's last
-group and the period is set by the packer for C from 4 to 16.
+group and the period is set by the packer for C = 8 and 16.
 
 Packer
 ------

@@ -440,6 +440,9 @@ Not covered
 * The input backlog is judged against the specification's 1,024 beats, but
   only in the two six-line frames of ``test=cea1080`` at C = 8, not at a
   frame's last line at full height.
+* Every bench run builds the top at C = 8. Built at C = 4 and at C = 16,
+  ``test=workload`` gives 440.4 and 429.3 cycles a precinct and fails its
+  bound of 429.2, which is the C = 8 figure.
 * The output lag is judged at read latencies of 4 and 40 cycles only. It
   does not grow steadily with the latency (see Figures), so a pass at those
   two latencies bounds no other.
