@@ -33,6 +33,7 @@ package bench_faults;
   int          aggressor_bit = 0;
   logic [MACROS-1:0] sites_found = '0;
   longint      events = 0;                // cell changes that the fault forced
+  logic [MACROS-1:0] output_all_ones = '0; // each macro model's output word is all ones
 
   function automatic bit name_character(byte character);
     return (character >= "a" && character <= "z") || (character >= "A" && character <= "Z")
@@ -2762,6 +2763,33 @@ module bixbyite_wfs_tb;
     wait_enc_frames(3, 40000, "bist: codec after second BIST");
     wait_dec_frames(dec_frames_total + 1, 40000, "bist: codec after second BIST");
     drain_and_check(noise, "bist: end");
+
+    // Core reset while every macro's output word is all ones, then a run
+    // right after it. The words stay in the macros' output and capture
+    // registers through the reset, so the first reads of expected zeros
+    // in the next run meet ones unless the compare pipeline is empty.
+    // The engine's up(r1,w0) element is the first to leave ones in every
+    // output word, at its first address.
+    write_register(REG_BIST, 32'h1);
+    for (int i = 0; i < 20000 && bench_faults::output_all_ones != '1; i++)
+      wait_cycles(1);
+    if (bench_faults::output_all_ones != '1) begin
+      fail($sformatf("bist: output words of macros 0x%04h never all ones together in the engine's run",
+                     ~bench_faults::output_all_ones));
+      return;
+    end
+    wait_cycles(20);
+    #(1.3);
+    core_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    core_rst_n = 1'b1;
+    wait_cycles(300);
+    expect_register(REG_BIST, 32'h0, 32'h0000_000F, "bist: BIST after a core reset with ones in every output word");
+    expect_register(REG_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "bist: BIST_FAIL after a core reset with ones in every output word");
+    if (bench_faults::output_all_ones != '1)
+      fail($sformatf("bist: output words of macros 0x%04h lost their ones before the next run",
+                     ~bench_faults::output_all_ones));
+    run_bist("bist: first run after a core reset with ones in every output word");
   endtask
 
   // TEST: BIST WITH A FAULTY MACRO

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// FAULT SITE
+// FAULT SITE AND OUTPUT WATCH
 // A site acts only while its macro is the chosen one. A stuck-at cell is
 // forced back at every falling clock edge, so every read at a rising edge sees
 // the stuck value. A coupling fault is idempotent: a rising transition of the
@@ -45,6 +45,14 @@ module macro_fault (
     end else begin
       aggressor_before = 1'b1;
     end
+  end
+
+  // OUTPUT WATCH
+  // Whether the model's output word is all ones, sampled between clock edges,
+  // so that a test can tell when every macro holds ones at its output.
+  always @(negedge clock) begin
+    if (index >= 0)
+      output_all_ones[index] = (i_SRAM_1P_behavioral_bm_bist.dr_r === {64{1'b1}});
   end
 
 endmodule

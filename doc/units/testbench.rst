@@ -60,6 +60,14 @@ Models
        reset and for two edges after release, ``reg_rdata`` zero after a
        write, timeout of 200 cycles a phase
 
+The SRAM macros are simulated with the kit's behavioral core, each with a
+fault site and an output watch of the bench beside it (``tb/sram_fault_model.sv``).
+The fault sites serve the BIST fault runs. The watch records whether each
+model's output word is all ones, so that ``test=bist`` can reset the core
+while every macro holds ones at its output and fails if that never happens
+or the ones are gone before the next BIST run; it reads the macro models
+only, never the design.
+
 The memory holds frame-store regions. A region is a base address and a test
 case, and a run lists the regions that each direction may use at each point.
 A write burst outside every allowed region, a frame whose slots move from one
@@ -123,7 +131,11 @@ Runs
      - BIST from idle after reset, the codec right after it, starts refused
        while the codec runs and while only the encoder is enabled, a second
        BIST after codec traffic, a core reset in the middle of a third, a
-       fourth from the reset state, then the codec again
+       fourth from the reset state, then the codec again; last, a core reset
+       in a fifth as soon as every macro's output word is all ones (the
+       engine's up(r1,w0) element), and a sixth right after it, whose
+       ``BIST_FAIL`` must read zero although its first reads of expected
+       zeros meet the ones left in the output and capture registers
    * - ``+test=bist_fault +fault=stuck`` and ``+fault=coupling``
      - ``lossless_256x4``
      - BIST from the register port with one faulty cell planted in each
@@ -427,6 +439,11 @@ Not covered
   checked. ``test_mode`` is raised only at the end of the resets run.
 * The BIST fault runs plant a fault in one macro at a time, so faults in two
   macros in one BIST run are never tried.
+* No run makes a BIST start that is refused after a core reset and before
+  any BIST run. A start refused there clocks ``mbist`` once, so the reset
+  value of its compare register ``mismatch`` would reach ``BIST_FAIL``: a
+  scratch build with that register reset to 1 instead of 0 passes all 11
+  bench runs (found by reasoning, not one of sign-off's mutants).
 * The decoder's use of data that arrives with SLVERR is not judged; that
   frame is checked for shape only.
 * A commit of a valid set while one is pending cannot be told apart at the

@@ -94,7 +94,9 @@ Open (each a row of `signoff/pending`):
 Weaknesses, not pending rows: four mutant survivors and a control
 survivor (testbench notes, Not covered); the output lag does not grow
 steadily with the read latency; the power window leaves out the frame's
-last line pair; BIST faults are planted one macro at a time; `flow/ties.tcl`
+last line pair; BIST faults are planted one macro at a time; no run makes
+a BIST start refused after a core reset and before any BIST run, so the
+reset value of `mbist`'s compare register is not seen; `flow/ties.tcl`
 groups a tie net's loads by 20 um columns; bench stall runs with other
 seeds fail the write-port hold check on two cases; sign-off's 5% OCV is not
 in the flow's own timing, whose setup figure is lower than sign-off's
