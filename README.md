@@ -55,7 +55,13 @@ fail (final utilization, one street mouth, spare gates) are rows of
 | coverage | 90% lines and branches | 99.86% and 99.49% | R31M sign-off (coverage) |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | R31M sign-off (mutants) |
 
-The bench rows come from the same sign-off run (RTL of 3a1cb76). TopMetal2
+The bench rows come from the same sign-off run (RTL of 3a1cb76). Since
+that run, `test=bist` ends with one more BIST run, right after a core reset
+that leaves ones in every macro's output word (fed3a67, bench only). On
+fed3a67, `signoff run --only lock,design,bench,coverage,mutants` passes
+with the same bench, coverage and mutant figures and survivors, and
+sign-off's gatesim passes every run on the synthesised netlist; the final
+netlist has not been simulated with the new run. TopMetal2
 density over the block is the chip's: the block draws nothing above
 TopMetal1 and the chip's TopMetal2 straps run over it, so `make
 density-check` (the kit's density deck) stands in for every other density
